@@ -1,0 +1,181 @@
+Design review
+=============
+
+The design plan was reviewed before any design work by engineers who had no
+part in it and read only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show. The plan was
+then fixed. A second reading of the plan and requirements added the cases
+S1 to S4. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With word j of lane k in bank (j + 2k) mod 16, four consecutive words of
+       a lane fell in one or two quads. A 64-vertex, 3-attribute meshlet at 2:1
+       drained in 304 cycles for 192 ingress cycles, and ingress settled near
+       0.63 vectors a cycle.
+     - serious
+     - Word j of lane k goes to quad (j + k) mod 4 and bank (j/4 + 2(k/4)) mod 4
+       of that quad, so any four consecutive words of a lane lie in four quads.
+     - staging unit test (drain rate), ``workload`` (rate figure)
+   * - R2
+     - A lane with a constant component pushes its only word at the flush
+       cycle. If that write lost arbitration after the section closed, the
+       drain read the bank first and sent the word written 512 words earlier.
+     - serious
+     - A lane closes a section only after the write of its last word has been
+       granted.
+     - ``collisions``, staging unit test
+   * - R3
+     - At 256 vertices and 8 attributes, 2:1, a lane needs 536 words against
+       its 512-word region, so releasing words only at chunk commit deadlocks.
+     - serious
+     - Words are released when the B responses of their own section return,
+       and a lane stalls at 512 words held.
+     - ``largest``
+   * - R4
+     - At lane boundaries three short lanes can put three words of one beat in
+       one bank or quad, and the plan only split a beat over two cycles.
+     - moderate
+     - A beat is read over as many cycles as its busiest quad or bank needs, up
+       to four, under one W FIFO slot. The latency counts from the last read.
+     - ``collisions``, drain latency test
+   * - R5
+     - A 256-vertex incompressible section was 263 beats against 256 landing
+       rows, and vertex 0 needs lane 7's first word near its end, so the
+       refetch hung.
+     - moderate
+     - Sections hold at most 128 vertices (135 beats at G = 4). Landing rows
+       are reserved for each AR burst and released in ring order.
+     - ``largest``
+   * - R6
+     - A core reset alone after 6 of 16 W beats left the fabric expecting 10
+       more, so the next burst's data completed the old one, and stale B and R
+       responses were taken as new.
+     - serious
+     - The AXI manager first completes accepted W bursts with zero-strobe beats
+       and takes every outstanding B and R, then enters reset.
+     - ``core_reset``
+   * - R7
+     - An error B response had no defined outcome. Counted as done, it let a
+       refetch deliver bad data. Not counted, it stopped every later commit.
+     - serious
+     - The chunk still commits, the tag's error bit is set, the address is
+       recorded and the interrupt rises. A refetch of that tag, or one that
+       meets an R error, returns an error beat and drops the rest of its R
+       beats.
+     - ``errors``
+   * - R8
+     - At power-up a clock gate whose enable started at 0 kept its flops
+       unclocked through reset, which left random ring pointers and tag
+       states. Icarus hides this, because an X clock enable still makes edges.
+     - serious
+     - The synchronized reset is ORed into every gate enable. The minimum reset
+       length counts the synchronizer, the gate latch and one edge.
+     - ``min_resets``, gate-level runs from random starts
+   * - R9
+     - A small ring could be written while disabled and then enabled, and an
+       APB reset alone in mid-traffic made a toggle handshake deliver a
+       phantom write of reset values.
+     - serious
+     - The core owns the live configuration and takes new values only while
+       disabled and drained. The ring rule is checked on the enable write, and
+       PSLVERR answers a write that the core cannot take. A four-phase
+       handshake is returned to idle by either side's reset.
+     - ``apb_reset``, ``registers``, APB unit test
+   * - R10
+     - Freeing tag 8 before tag 7 dropped the free of 8, and the ring then
+       filled for good. A free during a refetch of the same tag let the next
+       chunk overwrite data still being read.
+     - serious
+     - Each tag has a FREED state, the tail advances over the run of freed
+       chunks, only a free of an uncommitted tag is dropped, and
+       ``ras_free_ready`` is low while a refetch of that tag is queued or
+       running.
+     - ``frees``
+   * - R11
+     - Tag reuse was checked only against committed tags, so a tag still in
+       flight could start again at ingress.
+     - moderate
+     - Ingress also waits while the tag is INFLIGHT.
+     - ``frees``
+   * - R12
+     - ``scan_en`` was held constant in both modes. Sign-off rejects an
+       inserted enable that never changes, and freeing it in ``func`` leaves
+       about 455 ps of tree and wire against 440 ps.
+     - serious
+     - ``scan_en`` is held at 0 in ``func`` and left free in ``shift``, where it
+       is timed against the 100 MHz clock.
+     - ``shift`` mode of the sign-off run, early check in CI
+   * - R13
+     - Port registers behind root-level gates broke port skew. Sign-off holds
+       every port register within 50 ps of their mean arrival, and a 20-sink
+       branch and a 2,100-sink branch arrived about 200 ps apart.
+     - serious
+     - Port registers hang on per-edge branches built to one latency target,
+       outside the unit gates. Their clock power is counted in the idle budget.
+     - sign-off clocks check, port-arrival report after the clock tree
+   * - R14
+     - The plan's own registers come to at least 12,500 flip-flops, 4,550 um2
+       with scan, so 6,900 um2 for 48,000 cells was not credible.
+     - moderate
+     - About 8,500 um2 of cells and a core of about 43,000 um2. Unit budgets
+       follow from flop counts, and the hold buffers at the SRAM inputs are
+       counted.
+     - cell and area count at the first synthesis
+   * - R15
+     - Four bank pairs and the table pair took 210.5 um of the 224 um north
+       row, which left gaps too narrow for taps and buffers.
+     - moderate
+     - The tables move to the middle band beside the sequencer.
+     - floorplan script, CI floorplan check
+   * - R16
+     - M4 is blocked over the banks, so a bank row offers only M6 for
+       horizontal runs, and one half's eight banks need all of it.
+     - moderate
+     - Horizontal crossbar runs go in the middle band, kept at least 70 um tall.
+     - congestion map of the first global route
+   * - S1
+     - Tag 2 is freed out of order while tag 1 ahead of it is live. A new
+       meshlet with tag 2 is admitted because its tag is freed, commits with
+       600 beats and overwrites tag 2's length. When tag 1 is freed, the tail
+       skips 600 beats instead of 100 and reclaims live tag 3.
+     - serious
+     - A tag is reusable only once the tail has passed its old chunk (FREED to
+       IDLE), not when it is freed.
+     - ``frees``, message model of the ring
+   * - S2
+     - In a ring of the minimum size, chunk C stalls for space, and the
+       rasterizer asks for C, then A and B. C's request waits at the head for
+       C's commit, A and B cannot be freed while their requests are queued,
+       and the block hangs.
+     - serious
+     - A refetch that waits for an INFLIGHT tag is answered with a retry beat
+       as soon as the block is stalled for ring space.
+     - ``frees``, message model of the ring
+   * - S3
+     - At power-up the AXI manager's counters are random, for example three B
+       responses owed. A quiesce that waits for them never ends, so the
+       manager never leaves reset and may drive AWVALID for bursts that do not
+       exist.
+     - serious
+     - Both resets low together reset the AXI manager at once. Power-up must
+       assert both, with the fabric also in reset. The quiesce runs only for a
+       core reset alone.
+     - ``min_resets``, gate-level runs from random starts
+   * - S4
+     - With a core reset alone and a B response 2,000 cycles away, ``rst_n``
+       rose after 100 cycles. The core left reset while the manager still
+       quiesced, so new bursts were either dropped by its late reset or
+       matched with the old B.
+     - serious
+     - The core reset is held until the quiesce and the AXI manager's own reset
+       are done, even if ``rst_n`` has risen.
+     - ``core_reset``

@@ -1,0 +1,190 @@
+Pontoise-ASP design plan
+========================
+
+Pontoise-ASP is the attribute spill packer of a shader engine. When the
+on-chip attribute ring overflows, mesh-shader outputs are sent here one
+vector per cycle, compressed per attribute and written in ordered chunks to
+a ring in memory. When the rasterizer asks for a meshlet again, the block
+reads its chunk back, unpacks it and streams the vectors out. The GPU holds
+four of these blocks, one per shader engine.
+
+The ports, the spill format and everything that software and the
+neighbouring blocks see are given in the interface document. This plan
+covers how the block is built: its units, memories, pipeline, clocks,
+floorplan and the sizes and margins behind them.
+
+Data flow
+---------
+
+A vector of eight FP32 components enters on the west edge. The ingress unit
+frames it into sections (one attribute, at most 128 vertices) and hands
+component k to pack lane k. Each lane codes its component as deltas in
+zigzag form, packs them in groups of G values at the group's bit width, and
+pushes 64-bit words into the staging store. When all eight lanes have closed
+a section, the commit sequencer drains it, four words per cycle, into 256-bit
+AXI write beats, with a two-word header in front. Chunks land in the ring one
+after another. Once every B response of a chunk has returned, the chunk is
+committed and its offset and length are written to two tables by tag.
+
+A refetch reads the tables, fetches the chunk with AXI reads into four
+landing banks, and four unpack lanes turn it back into vertices on the east
+edge. Frees from the rasterizer mark chunks as no longer needed, and the ring
+tail moves over them.
+
+Units
+-----
+
+===================== ========================================= ==============
+Module                Job                                       Instances
+===================== ========================================= ==============
+``asp_ingress``       Skid register on ``ing_*``, section        ``u_ingress``
+                      framing, tag admission
+``asp_pack_lane``     Delta, zigzag, group width, funnel into    ``lane[0..7].u_lane``
+                      a 128-bit accumulator, 4-word FIFO
+``asp_stage``         Write arbiter and crossbar, bank           ``u_stage``
+                      clusters, quad registers
+``asp_bank``          Bank request register and one SRAM         ``u_stage.bank[0..15]``
+``asp_commit``        Section queue, drain walk, ring pointers,  ``u_commit``
+                      bursts, tag states, both tables
+``asp_axi``           Edge register slices, write-data           ``u_axi``
+                      register, W FIFO, quiesce
+``asp_refetch``       Request queue, AR issue, landing banks,    ``u_refetch``
+                      free buffer, ``ras_*`` output
+``asp_unpack_lane``   Decodes two lane streams                   ``u_refetch.unpack[0..3]``
+``asp_apb``           APB subordinate, handshake, registers      ``u_apb``
+``asp_reset_ctrl``    Core reset sequence and AXI quiesce        ``u_reset_ctrl``
+``asp_word_place``    Word address in the staging store          shared
+Wrappers              ``asp_sram_256x64``, ``asp_sram_256x32``,  everywhere
+                      ``asp_clock_gate``, ``asp_sync``,
+                      ``asp_reset_sync``
+===================== ========================================= ==============
+
+Only the wrappers name kit cells and macros.
+
+Staging store
+-------------
+
+Each lane owns a region of 32 rows in every one of the 16 banks, 512 words
+in all. Word j of lane k is placed as follows:
+
+* quad (j + k) mod 4
+* bank (j/4 + 2(k/4)) mod 4 within that quad
+* row 32k + (j/16) mod 32
+
+So any four consecutive words of one lane lie in four different quads, any
+sixteen in sixteen banks, and the eight lanes at the same word index in
+eight different banks. For example, lane 5 word 9 goes to quad 2, bank 0 of
+that quad (global bank 8), row 160.
+
+Each bank takes one access per cycle. The arbiter gives a bank to the drain
+first and then to the lanes by rotating priority. A lane whose word loses
+keeps it at the head of its FIFO. A lane closes a section only once the
+write of its last word has been granted, so the drain never reads a word
+before it is written. A lane stalls when it holds 512 words, and words are
+released when the B responses of their section have returned.
+
+At 2:1 compression the lanes write 128 bits per cycle, two words, and the
+drain reads up to four words per cycle, so the store drains twice as fast as
+it fills. A beat whose words meet in one quad or bank is read over as many
+cycles as the busiest quad or bank needs, up to four.
+
+Drain pipeline
+--------------
+
+The sequencer issues AXI bursts against a fixed return slot, so the drain
+has a fixed latency with no stall inside it. A W FIFO slot is reserved
+before each read request is issued.
+
+====== =================================================== ==================
+Edge   Register                                            Place
+====== =================================================== ==================
+0      Read request (bank and row for each quad)           sequencer, centre
+1      Bank request register (address, chip enable)        bank cluster
+2      SRAM captures the address, data 218 ps later        macro
+3      Quad register, 4:1 over the quad's banks            quad corner
+4      AXI write-data register, 4:1 over the quads         north band
+====== =================================================== ==================
+
+The requirement is at most 5 cycles from the read request to the write-data
+register, and the pipeline takes 4. Every bank, the farthest one too, has
+the same latency.
+
+The slow corner budget of the SRAM stage is 1000 ps minus 30 ps of
+uncertainty, 240 ps of clock to output (218 ps plus the 10% derate for a
+typical-only view) and the quad register's setup, which leaves about 700 ps
+for the wire from the bank's pin edge to its quad register and the 4:1
+selection.
+
+The W FIFO holds 8 beats. A slot reserved at edge 0 comes back when its beat
+leaves the W port register, about 7 cycles later, so 8 slots sustain one
+beat per cycle.
+
+Memories
+--------
+
+========================================= ================ ===== ==================
+Instances                                 Macro            Count Job
+========================================= ================ ===== ==================
+``u_stage.bank[0..15]``                   fakeram_256x64   16    Staging
+``u_refetch.landing[0..3]``               fakeram_256x64   4     Refetch landing
+``u_commit.offset_table``,                fakeram7_256x32  2     Offset and length
+``u_commit.length_table``                                        by tag
+========================================= ================ ===== ==================
+
+The macros are single-port, with registered read data 218 ps after the
+clock, 50 ps setup and 50 ps hold, and only a typical view. Their pins are
+all on one long edge on M4. The wrappers carry the project's own behavioural
+models, because the kit's model ORs a write into the old word.
+
+The staging store holds 32 KB. The largest section is 135 beats at G = 4,
+so the 256 landing rows hold one whole section and the next bursts.
+
+Clocks, resets and modes
+------------------------
+
+========= ============ =========== ======================================
+Clock     ``func``     ``shift``   Domain
+========= ============ =========== ======================================
+``clk``   1.000 ns     10.000 ns   everything but the APB subordinate
+``pclk``  10.000 ns    10.000 ns   APB subordinate, asynchronous to clk
+========= ============ =========== ======================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both
+modes. In ``func``, ``scan_en`` and ``scan_mode`` are held at 0. In
+``shift``, ``scan_mode`` is held at 1 and ``scan_en`` is timed against the
+100 MHz clock.
+
+Each unit's interior hangs on a clock gate at its root: the pack lanes, the
+staging store, the sequencer, the AXI interior and the refetch path. The
+synchronized reset is ORed into every gate enable, because flops behind a
+closed gate would otherwise miss their synchronous reset. The test enable of
+every gate is ``scan_en``. The port registers are not behind these gates, so
+that they can hang on per-edge branches built to one latency target.
+
+Full scan uses 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 15
+holds only ``pclk`` flops, so no chain crosses a clock domain.
+
+Port budgets
+------------
+
+========== ======== ================================================
+Edge       Prefix   Budget, both directions, of the port's own clock
+========== ======== ================================================
+west       ing\_    40%
+east       ras\_    45%
+north      axi\_    55%
+south      apb\_    50% of the APB period
+south      scan\_   50% of the scan clock
+========== ======== ================================================
+
+Budgets count from the mean clock arrival at the registers, with a minimum
+delay of 0. Outside drivers are BUFx2 (LVT), and outputs see 4 fF, or 10 fF on
+the north edge. The requirements give the west budget for inputs only, and
+we use the same 40% for ``ing_ready``.
+
+Power
+-----
+
+For static IR analysis the grid is fed on M9 at the shader engine's bump
+sites, 50 um apart for each rail. Each 256x64 bank counts 1.2 mW and each
+table 0.6 mW, 25.2 mW in all. The drop limit is 3% on VDD and on VSS.
