@@ -409,12 +409,16 @@ A core reset alone (``rst_n`` low, ``prst_n`` high) works as follows.
 
 After a core reset the ring is disabled, every register is at its reset
 value, every tag is IDLE and the staging store is empty. APB accesses during
-the core reset complete with PSLVERR.
+the core reset complete with PSLVERR. Because the APB side learns of the end
+of a core reset through a synchronizer, an access whose setup cycle comes
+within about 3 ``pclk`` cycles of the end of the core reset can still
+complete with PSLVERR, and then has no effect.
 
 An APB reset alone holds ``apb_pready`` and ``apb_irq`` low and returns the
-handshake to idle. An access that the reset cuts off has no effect in the
-core, and the core's registers keep their values. Core traffic is not
-disturbed.
+handshake to idle. An access that the reset cuts off either takes effect in
+the core exactly as issued (when its request had already crossed) or has no
+effect, and nothing else is ever written. The core's registers keep their
+values, and core traffic is not disturbed.
 
 The minimum reset lengths cover the synchronizer (two cycles), the reset
 controller (one cycle), the clock-gate latch and one clock edge, and let the

@@ -78,7 +78,9 @@ module pontoise_asp #(
     // south: scan
     input          scan_en,
     input          scan_mode,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [15:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output [15:0]  scan_out
 );
 
@@ -93,7 +95,6 @@ module pontoise_asp #(
     wire axi_rst;
     wire axi_quiesce;
     wire quiesce_done;
-    wire core_alive;
     wire prst;
 
     asp_reset_sync u_rst_sync (
@@ -129,7 +130,7 @@ module pontoise_asp #(
         .core_rst     (core_rst),
         .axi_rst      (axi_rst),
         .axi_quiesce  (axi_quiesce),
-        .core_alive   (core_alive)
+        .core_alive   ()
     );
 
     // configuration and status

@@ -1,0 +1,205 @@
+// Ingress: the west-edge skid register, meshlet admission and section framing.
+// Vectors land in a head register with one skid entry behind it, so ing_ready
+// can be registered. A head vector that opens a meshlet waits until commit
+// admits its tag. Vertex and attribute counters then mark section boundaries
+// (vertex 0 and 128) and the last vector of each attribute and of the meshlet.
+module asp_ingress (
+    input          clk,
+    input          rst,
+    input          ing_valid,
+    output         ing_ready,
+    input  [255:0] ing_data,
+    input  [7:0]   ing_meshlet,
+    input  [3:0]   ing_attr,
+    input          ing_last_vertex,
+    input          ing_last_attr,
+    output [7:0]   adm_tag,
+    input          adm_ok,
+    output         adm_take,
+    output         sect_valid,
+    input          sect_ready,
+    output [7:0]   sect_tag,
+    output [3:0]   sect_attr,
+    output [7:0]   sect_first,
+    output [6:0]   sect_count_m1,
+    output         sect_last,
+    output         lane_valid,
+    input          lane_ready,
+    output [255:0] lane_data,
+    output         lane_first,
+    output         lane_last,
+    output         busy
+);
+
+    // Edge registers
+    reg         ready;
+    reg         head_valid;
+    reg [255:0] head_data;
+    reg [7:0]   head_meshlet;
+    reg [3:0]   head_attr;
+    reg         head_last_vertex;
+    reg         head_last_attr;
+    reg         skid_valid;
+    reg [255:0] skid_data;
+    reg [7:0]   skid_meshlet;
+    reg [3:0]   skid_attr;
+    reg         skid_last_vertex;
+    reg         skid_last_attr;
+
+    // Framing state
+    reg         in_meshlet;
+    reg [7:0]   vertex;
+    reg [3:0]   attr_count;
+    reg [7:0]   meshlet_tag;
+    reg [3:0]   attr_index;
+    reg         admitted;
+    reg [7:0]   admitted_tag;
+
+    // Output register
+    reg         out_valid;
+    reg [255:0] out_data;
+    reg         out_first;
+    reg         out_last;
+    reg [7:0]   out_tag;
+    reg [3:0]   out_attr;
+    reg         out_high;
+    reg [6:0]   out_count_m1;
+    reg         out_chunk_last;
+
+    wire out_take = out_valid & lane_ready & (~out_last | sect_ready);
+    wire out_room = ~out_valid | out_take;
+
+    // Admission
+    // Commit marks a tag in flight one cycle after adm_take, so a meshlet with
+    // the tag just admitted is held for that cycle to avoid a second admission.
+    wire hold_tag = admitted & (admitted_tag == head_meshlet);
+    wire admit = adm_ok & ~hold_tag;
+    wire pop = head_valid & out_room & (in_meshlet | admit);
+    wire push = ing_valid & ready;
+
+    assign adm_tag  = head_meshlet;
+    assign adm_take = pop & ~in_meshlet;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            admitted     <= 1'b0;
+            admitted_tag <= 8'd0;
+        end else begin
+            admitted     <= adm_take;
+            admitted_tag <= head_meshlet;
+        end
+    end
+
+    // Skid register
+    wire skid_valid_next = skid_valid ? ~pop : (push & head_valid & ~pop);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ready      <= 1'b0;
+            head_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            ready      <= ~skid_valid_next;
+            skid_valid <= skid_valid_next;
+            if (pop | ~head_valid)
+                head_valid <= skid_valid | push;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pop | ~head_valid) begin
+            if (skid_valid) begin
+                head_data        <= skid_data;
+                head_meshlet     <= skid_meshlet;
+                head_attr        <= skid_attr;
+                head_last_vertex <= skid_last_vertex;
+                head_last_attr   <= skid_last_attr;
+            end else begin
+                head_data        <= ing_data;
+                head_meshlet     <= ing_meshlet;
+                head_attr        <= ing_attr;
+                head_last_vertex <= ing_last_vertex;
+                head_last_attr   <= ing_last_attr;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (~skid_valid) begin
+            skid_data        <= ing_data;
+            skid_meshlet     <= ing_meshlet;
+            skid_attr        <= ing_attr;
+            skid_last_vertex <= ing_last_vertex;
+            skid_last_attr   <= ing_last_attr;
+        end
+    end
+
+    // Framing of the head vector
+    // Vertex 255 and the 16th attribute end their run even without the flags.
+    wire       attr_start = vertex == 8'd0;
+    wire [7:0] tag_now = in_meshlet ? meshlet_tag : head_meshlet;
+    wire [3:0] attr_now = attr_start ? head_attr : attr_index;
+    wire       last_vertex = head_last_vertex | (vertex == 8'd255);
+    wire       last_attr = head_last_attr | (attr_count == 4'd15);
+    wire       meshlet_end = last_vertex & last_attr;
+    wire       section_start = vertex[6:0] == 7'd0;
+    wire       section_end = last_vertex | (vertex[6:0] == 7'd127);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            in_meshlet <= 1'b0;
+            vertex     <= 8'd0;
+            attr_count <= 4'd0;
+        end else if (pop) begin
+            in_meshlet <= ~meshlet_end;
+            vertex     <= last_vertex ? 8'd0 : vertex + 8'd1;
+            if (last_vertex)
+                attr_count <= meshlet_end ? 4'd0 : attr_count + 4'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pop) begin
+            meshlet_tag <= tag_now;
+            attr_index  <= attr_now;
+        end
+    end
+
+    // Lane and section outputs
+    always @(posedge clk) begin
+        if (rst)
+            out_valid <= 1'b0;
+        else if (out_room)
+            out_valid <= pop;
+    end
+
+    always @(posedge clk) begin
+        if (out_room) begin
+            out_data       <= head_data;
+            out_first      <= section_start;
+            out_last       <= section_end;
+            out_tag        <= tag_now;
+            out_attr       <= attr_now;
+            out_high       <= vertex[7];
+            out_count_m1   <= vertex[6:0];
+            out_chunk_last <= meshlet_end;
+        end
+    end
+
+    // The section descriptor goes with its last vector, so each side of that
+    // transfer is offered only when the other side is ready.
+    assign lane_valid    = out_valid & (~out_last | sect_ready);
+    assign lane_data     = out_data;
+    assign lane_first    = out_first;
+    assign lane_last     = out_last;
+    assign sect_valid    = out_valid & out_last & lane_ready;
+    assign sect_tag      = out_tag;
+    assign sect_attr     = out_attr;
+    assign sect_first    = {out_high, 7'd0};
+    assign sect_count_m1 = out_count_m1;
+    assign sect_last     = out_chunk_last;
+
+    assign ing_ready = ready;
+    assign busy      = out_valid | head_valid | skid_valid;
+
+endmodule
