@@ -307,6 +307,19 @@ and leaves the queue, as soon as the block is stalled for ring space
 could hold up frees of the chunks behind it in the queue, and those frees
 are what make the space.
 
+A few cases where requests meet:
+
+* A refetch request and a free of the same tag taken in one cycle: the
+  refetch is queued first, and the free waits for it.
+* The queue of four counts the request held in the port register.
+* The tag's state is sampled one cycle before the head request acts on it.
+* A free takes two cycles at the port, so frees are taken at most every other
+  cycle.
+* A chunk whose section header is damaged (a section longer than the largest
+  for G, a section running past the recorded length, or no last-section flag
+  within the length) ends with an error beat. A width field over 32 is taken
+  as 32.
+
 Data beats
 ~~~~~~~~~~
 
@@ -327,9 +340,10 @@ An error or retry beat has ``ras_status`` = 1 or 2, ``ras_data`` = 0,
 
 An R response with an error sets IRQ_STATUS.RERR. No data beat of a section
 is sent before all R beats of that section have arrived without error.
-After an error, the remaining R beats of the refetch are taken and dropped
-up to the last RLAST, and one error beat ends the refetch. Data beats sent
-before the error stand.
+Every section whose R beats all arrived before the first error is still
+sent as data. After the error no further AR is issued, the remaining R beats
+of the refetch are taken and dropped up to the last outstanding RLAST, and
+one error beat ends the refetch. IRQ_STATUS.RERR is set once per refetch.
 
 Registers
 ---------

@@ -133,6 +133,18 @@ module pontoise_asp #(
         .core_alive   ()
     );
 
+    // Port handshakes refuse from the first cycle of a core reset, before the
+    // registers behind them have been cleared by it.
+    wire ing_ready_q;
+    wire ras_req_ready_q;
+    wire ras_free_ready_q;
+    wire ras_valid_q;
+
+    assign ing_ready = ing_ready_q & ~core_rst;
+    assign ras_req_ready = ras_req_ready_q & ~core_rst;
+    assign ras_free_ready = ras_free_ready_q & ~core_rst;
+    assign ras_valid = ras_valid_q & ~core_rst;
+
     // configuration and status
     wire         cfg_enable;
     wire         cfg_restart;
@@ -224,7 +236,7 @@ module pontoise_asp #(
         .clk             (clk),
         .rst             (core_rst),
         .ing_valid       (ing_valid),
-        .ing_ready       (ing_ready),
+        .ing_ready       (ing_ready_q),
         .ing_data        (ing_data),
         .ing_meshlet     (ing_meshlet),
         .ing_attr        (ing_attr),
@@ -427,12 +439,12 @@ module pontoise_asp #(
         .cfg_ring_base    (cfg_ring_base),
         .cfg_ring_pages   (cfg_ring_pages),
         .ras_req_valid    (ras_req_valid),
-        .ras_req_ready    (ras_req_ready),
+        .ras_req_ready    (ras_req_ready_q),
         .ras_req_meshlet  (ras_req_meshlet),
         .ras_free_valid   (ras_free_valid),
-        .ras_free_ready   (ras_free_ready),
+        .ras_free_ready   (ras_free_ready_q),
         .ras_free_meshlet (ras_free_meshlet),
-        .ras_valid        (ras_valid),
+        .ras_valid        (ras_valid_q),
         .ras_ready        (ras_ready),
         .ras_data         (ras_data),
         .ras_meshlet      (ras_meshlet),
