@@ -48,6 +48,7 @@
   "bench": {
     "top": "pontoise_asp_tb",
     "files": [
+      "tb/asp_tb_l2_memory.sv",
       "tb/pontoise_asp_tb.sv"
     ],
     "inc": [],
@@ -56,7 +57,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=wrap",
+      "+test=largest",
+      "+test=errors",
+      "+test=frees",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=min_resets",
+      "+test=registers",
+      "+test=collisions"
     ]
   },
   "spec": "doc/interface.rst",

@@ -421,8 +421,15 @@ A core reset alone (``rst_n`` low, ``prst_n`` high) works as follows.
    even if ``rst_n`` rose earlier. If ``prst_n`` is seen low during the
    quiesce, the quiesce ends at once.
 
+Because both resets low together are taken as power-up, the system must
+reset the AXI fabric whenever it asserts ``prst_n`` during a core reset.
+An APB reset alone that overlaps a core reset alone would otherwise cut the
+quiesce short while the fabric still expects W beats or owes responses.
+
 After a core reset the ring is disabled, every register is at its reset
-value, every tag is IDLE and the staging store is empty. APB accesses during
+value, every tag is IDLE and the staging store is empty. Refetch requests
+still queued and a free still waiting are dropped without an answer, so the
+rasterizer must drop its own record of them when it sees the core reset. APB accesses during
 the core reset complete with PSLVERR. Because the APB side learns of the end
 of a core reset through a synchronizer, an access whose setup cycle comes
 within about 3 ``pclk`` cycles of the end of the core reset can still

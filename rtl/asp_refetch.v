@@ -234,14 +234,17 @@ module asp_refetch #(
 
     // Free port
     // A free waits in its buffer while a refetch of the same tag is held at
-    // the port, queued or running, so that the chunk is never reclaimed under it.
+    // the port, queued, running or still has beats at the output, so that the
+    // chunk is never reclaimed under it.
     wire running = (state == STATE_TABLE) | (state == STATE_FETCH) | (state == STATE_BEAT);
     reg  free_blocked;
     integer i;
 
     always @* begin
         free_blocked = (req_hold_valid & (req_hold_tag == free_hold_tag))
-                     | (running & (running_tag == free_hold_tag));
+                     | (running & (running_tag == free_hold_tag))
+                     | (out_valid & (out_payload[135:128] == free_hold_tag))
+                     | (skid_valid & (skid_payload[135:128] == free_hold_tag));
         for (i = 0; i < 4; i = i + 1) begin
             if ((queue_count > i[2:0]) & (queue_tag[queue_head + i[1:0]] == free_hold_tag)) begin
                 free_blocked = 1'b1;
