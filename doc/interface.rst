@@ -8,8 +8,9 @@ original order, and frees the tag when it is done with it. Software sets up
 the ring over APB. This document gives everything that is seen at the ports
 and registers. Timing budgets and the floorplan are in the design plan.
 
-The block has one parameter, ``GROUP_SIZE`` (written G below), which is 8 in
-the delivered configuration. 4 and 16 are also supported.
+The block has one parameter, ``GROUP_SIZE`` (written G below), which is 4 in
+the delivered configuration. 8 and 16 are also supported. The design plan
+gives the reason for the choice.
 
 Ports
 -----
@@ -172,7 +173,7 @@ The bits are appended to the stream from bit 0 upwards, so bit p of the
 stream is bit p mod 64 of word p/64. The stream is padded with zeros to a
 whole 64-bit word. Its length c_k in words is never 0.
 
-For example, with G = 8 and the four values 5, 5, 6, 4 in one component,
+For example, with G = 4 and the four values 5, 5, 6, 4 in one component,
 the deltas are 5, 0, 1, -2, the zigzag codes are 10, 0, 2, 3, and the OR is
 11, so w = 4. The stream is 6 + 4 x 4 = 22 bits long, and its first word
 is ``0x0000_0000_000C_8284``: w = 4 in bits 5:0, then 10, 0, 2, 3 at 4 bits each.

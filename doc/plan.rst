@@ -61,6 +61,29 @@ Wrappers              ``asp_sram_256x64``, ``asp_sram_256x32``,  everywhere
 
 Only the wrappers name kit cells and macros.
 
+Group size
+----------
+
+The group size G trades packing overhead against lane area, and it moves
+the cell count more than anything else. It was set once, at the first
+synthesis, to the value whose cell count came nearest the estimate of 48,000
+cells. The figures are from ORFS synthesis at the slow corner, with the same
+RTL and settings apart from G.
+
+===== ============ ========================= =============================
+G     Cells        Cells without buffers     Cell and macro area (um2)
+===== ============ ========================= =============================
+4     126,167      114,104                   30,204
+8     140,764      126,886                   32,076
+16    170,445      153,906                   35,739
+===== ============ ========================= =============================
+
+G = 4 was chosen. Every value is well above the estimate, mostly because the
+pack lanes (about 4,500 cells each at G = 4) and the refetch path (about
+25,000 cells) are larger than planned. The packing overhead at G = 4 is
+6 bits for every 4 values, so the workload data that packs to exactly 2:1
+uses steps of 12 and 13 bits.
+
 Staging store
 -------------
 

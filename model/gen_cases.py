@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Generate the top-level testbench cases in tests/cases/ from the reference model.
 
-Every case is for GROUP_SIZE = 8 and is fully determined by its seed. Each case folder
+Every case is for GROUP_SIZE = 4 and is fully determined by its seed. Each case folder
 holds four files for $readmemh:
 
   ingress.hex  one ingress vector a line, 68 digits:
@@ -14,12 +14,12 @@ The cases:
 
   workload  40 meshlets of 64 vertices x 4 attributes with 40 distinct tags, 10,240
             vectors. Components are random walks (float bit patterns of random sign
-            near 1.0, steps of 12 bits on six lanes and 11 bits on two), which packs
+            near 1.0, steps of 13 bits on six lanes and 12 bits on two), which packs
             to exactly 2:1 (128 beats a chunk against 256 vectors). The chunks fill
             5,120 ring beats, so the case runs without frees on any legal ring.
   largest   one meshlet of 256 vertices x 16 attributes whose every group is 32 bits
-            wide (the largest chunk, 4,256 beats in 32 sections of 133), then one of
-            3 vertices x 2 attributes. Every lane writes 2,112 words for the first meshlet, four
+            wide (the largest chunk, 4,320 beats in 32 sections of 135), then one of
+            3 vertices x 2 attributes. Every lane writes 2,144 words for the first meshlet, four
             times its 512-word staging region.
   small     60 tiny meshlets: shapes 1x1, 2x3 and 5x2 in turn, most lanes constant (one
             word each) and some incompressible. With lane word pointers counted from
@@ -50,7 +50,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import asp_model as model  # noqa: E402
 
-GROUP_SIZE = 8
+GROUP_SIZE = 4
 CASE_FILES = ("ingress.hex", "wbeats.hex", "count.hex", "chunks.hex")
 
 
@@ -83,7 +83,7 @@ def workload(rng):
             lanes = []
             for lane in range(model.LANES):
                 start = float_bits(rng.choice((-1, 1)) * rng.uniform(0.5, 1.0))
-                lanes.append(walk(rng, start, 11 if lane in narrow else 12, 64))
+                lanes.append(walk(rng, start, 12 if lane in narrow else 13, 64))
             vertices.append(transpose(lanes, 64))
         meshlets.append(model.Meshlet(tag, [0, 1, 2, 3], vertices))
     return meshlets

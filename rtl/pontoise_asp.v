@@ -3,7 +3,7 @@
 // to a memory ring over AXI4; the refetch path reads chunks back, unpacks them
 // and streams them to the rasterizer. APB configures the ring from pclk.
 module pontoise_asp #(
-    parameter GROUP_SIZE = 8
+    parameter GROUP_SIZE = 4
 ) (
     input          clk,
     input          pclk,

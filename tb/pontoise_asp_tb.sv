@@ -10,7 +10,8 @@ module pontoise_asp_tb;
     localparam int MAX_SEQS = 4096;
     localparam int RING_DEPTH = 16384;
     localparam int GRACE = 5;
-    localparam int MIN_PAGES = 67;
+    localparam int GROUP_SIZE = 4;
+    localparam int MIN_PAGES = 68;
 
     localparam logic [11:0] ID = 12'h000;
     localparam logic [11:0] CTRL = 12'h004;
@@ -433,7 +434,7 @@ module pontoise_asp_tb;
                 words = 2;
                 for (int lane = 0; lane < 8; lane++)
                     words = words + int'(header0[8 * lane +: 8]);
-                if (int'(header1[39:32]) != chunk_tag[number] || int'(header1[28:24]) != 8)
+                if (int'(header1[39:32]) != chunk_tag[number] || int'(header1[28:24]) != GROUP_SIZE)
                     fail($sformatf("case %s chunk %0d: header 1 %h does not match the ingress", name,
                                    number - first_chunk, header1));
                 section_offset[section_total] = offset;
@@ -2032,7 +2033,7 @@ module pontoise_asp_tb;
         apb_expect(ERR_TAG, 32'hFFFF_FFFF, 32'h0);
         apb_expect(RING_HEAD, 32'hFFFF_FFFF, 32'h0);
         apb_expect(RING_TAIL, 32'hFFFF_FFFF, 32'h0);
-        apb_expect(PARAMS, 32'hFFFF_FFFF, {16'(MIN_PAGES), 16'h8});
+        apb_expect(PARAMS, 32'hFFFF_FFFF, {16'(MIN_PAGES), 16'(GROUP_SIZE)});
         apb_expect(12'h03C, 32'hFFFF_FFFF, 32'h0);
         apb_expect(12'hFFC, 32'hFFFF_FFFF, 32'h0);
 
@@ -2070,7 +2071,7 @@ module pontoise_asp_tb;
         apb_expect(ERR_ADDR_LO, 32'hFFFF_FFFF, 32'h0);
         apb_expect(ERR_TAG, 32'hFFFF_FFFF, 32'h0);
         apb_expect(RING_HEAD, 32'hFFFF_FFFF, 32'h0);
-        apb_expect(PARAMS, 32'hFFFF_FFFF, {16'(MIN_PAGES), 16'h8});
+        apb_expect(PARAMS, 32'hFFFF_FFFF, {16'(MIN_PAGES), 16'(GROUP_SIZE)});
 
         // ring rule on enable
         apb_write(RING_PAGES, 32'(MIN_PAGES - 1));
