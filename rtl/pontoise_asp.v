@@ -129,8 +129,7 @@ module pontoise_asp #(
         .quiesce_done (quiesce_done),
         .core_rst     (core_rst),
         .axi_rst      (axi_rst),
-        .axi_quiesce  (axi_quiesce),
-        .core_alive   ()
+        .axi_quiesce  (axi_quiesce)
     );
 
     // Port handshakes refuse from the first cycle of a core reset, before the
