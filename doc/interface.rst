@@ -415,8 +415,10 @@ A core reset alone (``rst_n`` low, ``prst_n`` high) works as follows.
    and ``ras_valid`` are low), and all core logic except the AXI manager is
    held in reset.
 2. The AXI manager quiesces. An AW that has been presented stays valid until
-   it is accepted. Every burst whose AW was presented gets its remaining W
-   beats with ``axi_wstrb`` = 0. Every outstanding B and R is taken.
+   it is accepted. A W beat that is already presented keeps its data and
+   strobes until it is accepted, as AXI requires. Every burst whose AW was
+   presented then gets its remaining W beats with ``axi_wstrb`` = 0. Every
+   outstanding B and R is taken.
 3. The AXI manager is then reset.
 4. The core leaves reset when ``rst_n`` is high again and step 3 is done,
    even if ``rst_n`` rose earlier. If ``prst_n`` is seen low during the

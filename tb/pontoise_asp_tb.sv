@@ -879,7 +879,14 @@ module pontoise_asp_tb;
         end
     endtask
 
+    // A beat already presented when the reset takes effect keeps its strobes,
+    // because AXI forbids changing a beat while it waits for WREADY.
+    logic w_held_over = 1'b0;
+
     always @(posedge clk) begin
+        if (core_hold && cycle <= hold_start + GRACE && axi_wvalid && !axi_wready)
+            w_held_over <= 1'b1;
+
         // the fabric counts data beats from its own reset
         if (fabric_reset)
             data_beat_count = 0;
@@ -901,8 +908,9 @@ module pontoise_asp_tb;
                 last_w_cycle <= cycle;
                 if (!core_hold)
                     check_w_beat(w_event_addr, w_event_data);
-                else if (cycle > hold_start + GRACE)
+                else if (cycle > hold_start + GRACE && !w_held_over)
                     fail("W beat with strobes after the core reset was seen");
+                w_held_over <= 1'b0;
             end
         end
 
