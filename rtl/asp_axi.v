@@ -70,7 +70,7 @@ module asp_axi (
     reg  [39:0] awaddr_q;
     reg  [7:0]  awlen_q;
     reg         wvalid_q;
-    reg  [255:0] wdata_q;
+    wire [255:0] wdata_q;
     reg  [31:0] wstrb_q;
     reg         wlast_q;
     reg         arvalid_q;
@@ -342,11 +342,30 @@ module asp_axi (
         end
     end
 
-    always @(posedge clk) begin
-        if (w_load) begin
-            wdata_q <= quiesce ? 256'd0 : wfifo_bus[256 * wfifo_read_ptr[2:0] +: 256];
+    // The W data register loads through clock gates rather than a hold
+    // multiplexer, so axi_wready reaches eight gate enables instead of 256
+    // flip-flops, and its input budget leaves room for the rest.
+    wire [255:0] wdata_next = quiesce ? 256'd0 : wfifo_bus[256 * wfifo_read_ptr[2:0] +: 256];
+
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : wslice
+            wire       slice_clk;
+            reg [31:0] data;
+
+            asp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (w_load),
+                .test_enable (scan_en),
+                .gated_clk   (slice_clk)
+            );
+
+            always @(posedge slice_clk) begin
+                data <= wdata_next[32 * i +: 32];
+            end
+
+            assign wdata_q[32 * i +: 32] = data;
         end
-    end
+    endgenerate
 
     // AR port
     always @(posedge clk) begin

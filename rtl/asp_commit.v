@@ -180,12 +180,15 @@ module asp_commit #(
     reg  [5:0]       authorized;
 
     // Clock gate of the interior
+    reg  take_q;
+    reg  [7:0] take_tag_q;
     wire seq_busy;
     wire seq_enable;
 
     assign seq_enable = rst
                       | cfg_restart
                       | adm_take
+                      | take_q
                       | sect_valid
                       | (|close_valid)
                       | b_valid
@@ -202,6 +205,18 @@ module asp_commit #(
     );
 
     // Tag states
+    // The admission is registered before it reaches the 256 tag states, so the
+    // tag lookup and the state decode sit in separate cycles. Ingress holds a
+    // meshlet with the tag it just admitted for that one cycle.
+    always @(posedge seq_clk) begin
+        if (rst) begin
+            take_q     <= 1'b0;
+            take_tag_q <= 8'd0;
+        end else begin
+            take_q     <= adm_take;
+            take_tag_q <= adm_tag;
+        end
+    end
 
     wire [1:0] adm_state   = tag_state_bus[2 * adm_tag +: 2];
     wire [1:0] free_state  = tag_state_bus[2 * free_tag +: 2];
@@ -230,7 +245,7 @@ module asp_commit #(
                     state <= TAG_IDLE;
                     error <= 1'b0;
                 end else begin
-                    if (adm_take && adm_tag == TAG) begin
+                    if (take_q && take_tag_q == TAG) begin
                         state <= TAG_INFLIGHT;
                     end else if (commit_valid && commit_tag == TAG) begin
                         state <= TAG_COMMITTED;
@@ -240,7 +255,7 @@ module asp_commit #(
                         state <= TAG_IDLE;
                     end
 
-                    if (adm_take && adm_tag == TAG) begin
+                    if (take_q && take_tag_q == TAG) begin
                         error <= 1'b0;
                     end else if (error_valid && error_tag == TAG) begin
                         error <= 1'b1;
@@ -257,7 +272,7 @@ module asp_commit #(
         if (rst) begin
             live_tags <= 9'd0;
         end else begin
-            live_tags <= live_tags + {8'd0, adm_take} - {8'd0, reclaim_valid};
+            live_tags <= live_tags + {8'd0, take_q} - {8'd0, reclaim_valid};
         end
     end
 

@@ -1,0 +1,119 @@
+# Standard-cell power in the sustained and idle windows, typical corner
+
+set design_file $::env(POWER_DESIGN)
+set scope $::env(POWER_SCOPE)
+set limit [expr {[info exists ::env(POWER_LIMIT)] ? $::env(POWER_LIMIT) : 15.0}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+proc finish {passed failed} {
+    puts "$passed passed, $failed failed"
+    exit [expr {$failed > 0}]
+}
+
+foreach name {POWER_DESIGN POWER_SDC POWER_SUSTAIN POWER_IDLE} {
+    if {![file readable $::env($name)]} {
+        puts "FAIL: cannot read $::env($name)"
+        finish 0 1
+    }
+}
+
+# Typical libraries. The SRAMs have only this view.
+foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_$release
+    }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+
+# Design and parasitics
+if {[file extension $design_file] eq ".odb"} {
+    read_db $design_file
+} else {
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $platform_dir/lef/fakeram_256x64.lef
+    read_lef $platform_dir/lef/fakeram7_256x32.lef
+    read_verilog $design_file
+    link_design $::env(POWER_TOP)
+}
+read_sdc $::env(POWER_SDC)
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+    puts "Parasitics: $::env(POWER_SPEF)"
+} elseif {[file extension $design_file] eq ".odb"} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    puts "Parasitics: estimated from placement"
+} else {
+    puts "Parasitics: none (pin loads only)"
+}
+
+# Power of one window. A report row that does not parse is an error.
+proc window_power {activity} {
+    global scope
+    utl::teeStringBegin
+    if {[file extension $activity] eq ".saif"} {
+        read_saif -scope $scope $activity
+    } else {
+        read_vcd -scope $scope $activity
+    }
+    report_activity_annotation
+    report_power -digits 6
+    set text [utl::teeStringEnd]
+
+    if {![regexp -line {^Annotated (\d+) pin activities} $text -> annotated]
+        || ![regexp -line {^unannotated\s+(\d+)} $text -> unannotated]} {
+        error "no activity annotation summary for $activity"
+    }
+    set total_pins [expr {$annotated + $unannotated}]
+    if {$total_pins == 0 || $annotated < 0.9 * $total_pins} {
+        error "$activity annotates $annotated of $total_pins pins, check the scope $scope"
+    }
+
+    set figures [dict create]
+    foreach group {Sequential Combinational Clock Macro Pad Total} {
+        set number {([-+0-9.eE]+)}
+        if {![regexp -line "^$group\\s+$number\\s+$number\\s+$number\\s+$number" $text -> internal switching leakage total]} {
+            error "no $group row in the power report for $activity"
+        }
+        dict set figures $group $total
+    }
+    set cells [expr {[dict get $figures Sequential] + [dict get $figures Combinational] + [dict get $figures Clock]}]
+    dict set figures cells $cells
+    dict set figures annotated [expr {100.0 * $annotated / $total_pins}]
+    return $figures
+}
+
+if {[catch {
+    set sustain [window_power $::env(POWER_SUSTAIN)]
+    set idle [window_power $::env(POWER_IDLE)]
+} message]} {
+    puts "FAIL: $message"
+    finish 0 1
+}
+
+puts "Power at the typical corner, mW"
+puts [format "%-14s %12s %12s" window sustained idle]
+foreach group {Sequential Combinational Clock Macro Total cells} {
+    set label [expr {$group eq "cells" ? "standard cells" : $group}]
+    puts [format "%-14s %12.4f %12.4f" $label [expr {1e3 * [dict get $sustain $group]}] [expr {1e3 * [dict get $idle $group]}]]
+}
+puts [format "%-14s %11.1f%% %11.1f%%" annotated [dict get $sustain annotated] [dict get $idle annotated]]
+
+set full [dict get $sustain cells]
+if {$full <= 0.0} {
+    puts "FAIL: no standard-cell power in the sustained window"
+    finish 0 1
+}
+set ratio [expr {100.0 * [dict get $idle cells] / $full}]
+puts [format "FIGURE idle_power_ratio_pct %.2f" $ratio]
+if {$ratio > $limit} {
+    puts [format "FAIL: idle standard-cell power is %.2f%% of full load, over %.1f%%" $ratio $limit]
+    finish 0 1
+}
+puts [format "PASS: idle standard-cell power is %.2f%% of full load, within %.1f%%" $ratio $limit]
+finish 1 0
