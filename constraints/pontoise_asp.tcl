@@ -1,5 +1,4 @@
-# Constraints shared by the func and shift modes, in ps and fF. The mode file
-# sets mode, clk_period and pclk_period before it sources this one.
+# Constraints shared by the func and shift modes (ps, fF)
 
 # Core clock
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -99,28 +98,24 @@ set_input_delay {*}$apb_reference -min 0 -add_delay [get_ports {scan_en scan_mod
 # stable by a four-phase handshake until the far side has synchronized its
 # request, which takes at least two periods of the receiving clock. We bound
 # each crossing to one core period, so a word and its request arrive within
-# one clk cycle of each other and the word settles before it is used. Hold is
-# meaningless between asynchronous clocks.
+# one clk cycle of each other and the word has settled before it is used.
 set crossing_max $clk_period
+# Core to APB domain: bounded, not timed against pclk
 set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# APB to core domain: bounded, not timed against clk
 set_max_delay $crossing_max -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Likewise from pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# The APB request word is launched with its request and held until the
-# answer. The core uses it only after the request has passed both synchronizer
-# stages, at least two core periods after the word left its register, so the
-# word itself is bounded to two core periods.
-set request_word [get_cells {u_apb.req_addr* u_apb.req_write* u_apb.req_wdata* u_apb.req_strb*}]
-set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from $request_word -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and prst_n change with no relation to either clock and enter through
 # reset synchronizers (bypassed in scan mode). Each gets its own clock at zero
-# delay, so that its paths are timed at all, and the bound below then replaces
-# the clock's setup check. Like the crossings, they are bounded to one core
-# period and have no hold requirement.
+# delay, so that its paths are timed at all.
 set_input_delay 0 {*}$core_reference [get_ports rst_n]
 set_input_delay 0 {*}$apb_reference [get_ports prst_n]
+# Reset wires are bounded to one core period like the crossings.
 set_max_delay $crossing_max -ignore_clock_latency -from [get_ports {rst_n prst_n}]
+# A reset that changes asynchronously has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n prst_n}]

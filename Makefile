@@ -1,0 +1,109 @@
+# Pontoise-ASP build
+#
+# Every stage writes build/pontoise_asp/<stage>.odb. A stage reruns when the
+# content of its inputs or settings changes, not their dates: each one has a
+# signature file holding a hash of its inputs, rewritten only when the hash
+# differs, so a fresh checkout over an existing build/ reuses it.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := pontoise_asp
+BUILD := build/$(DESIGN)
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 8
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+export FLOW_HOME
+export BUILD_DIR := $(abspath $(BUILD))
+
+# Inputs shared by the Tcl stages
+RTL := $(sort $(wildcard rtl/*.v))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+STAGE_COMMON := flow/setup.tcl $(CONSTRAINTS)
+TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+
+# signature(file, inputs, settings): write the hash only when it changes
+define signature
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: all synth floorplan global-place place ci-flow check-floorplan model bench signoff clean FORCE
+all: place
+
+# Synthesis (ORFS, flat, slow corner)
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_WORK := $(abspath $(BUILD))/orfs
+SYNTH_RESULT := $(SYNTH_WORK)/results/asap7/$(DESIGN)/base
+
+$(BUILD)/1_synth.sig: FORCE
+	$(call signature,$@,$(RTL) flow/config.mk,$(SYNTH_DONT_USE) $(TOOLS))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
+	rm -rf $(SYNTH_WORK)
+	mkdir -p $(BUILD)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SYNTH_WORK) \
+	    NUM_CORES=$(THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(SYNTH_RESULT)/1_2_yosys.v \
+	    2>&1 | tee $(BUILD)/logs/1_synth.log
+	mkdir -p $(BUILD)/reports
+	cp $(SYNTH_WORK)/reports/asap7/$(DESIGN)/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+	cp $(SYNTH_RESULT)/1_2_yosys.v $@
+
+synth: $(BUILD)/1_synth.v
+
+# stage(name, previous, script): one openroad session from the previous database
+define stage
+$(BUILD)/$(1).sig: $(BUILD)/$(2) FORCE
+	$$(call signature,$$@,$(BUILD)/$(basename $(2)).sig flow/$(3).tcl $(STAGE_COMMON) $(4),$(TOOLS))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sig
+	mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/$(3).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+endef
+
+$(eval $(call stage,2_1_floorplan,1_synth.v,floorplan))
+$(eval $(call stage,2_2_scan,2_1_floorplan.odb,scan_swap))
+$(eval $(call stage,2_3_macros,2_2_scan.odb,macros))
+$(eval $(call stage,2_4_pins,2_3_macros.odb,pins))
+$(eval $(call stage,2_5_taps,2_4_pins.odb,taps))
+$(eval $(call stage,2_floorplan,2_5_taps.odb,pdn))
+$(eval $(call stage,3_1_global_place,2_floorplan.odb,global_place,flow/scan_stitch.tcl))
+$(eval $(call stage,3_place,3_1_global_place.odb,place))
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/3_place_image.sig: $(BUILD)/3_place.odb FORCE
+	$(call signature,$@,$(BUILD)/3_place.sig flow/image.tcl flow/image.py,$(TOOLS))
+
+$(BUILD)/3_place.png: $(BUILD)/3_place_image.sig
+	$(OPENROAD) flow/image.tcl 2>&1 | tee $(BUILD)/logs/3_place_image.log
+	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/3_place.def -rd out_file=$@ 2>&1 | tee -a $(BUILD)/logs/3_place_image.log
+	test -s $@
+
+place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(BUILD)/3_1_global_place.odb
+	PLACED_DB=$(BUILD)/3_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+global-place: $(BUILD)/3_1_global_place.odb
+
+ci-flow: global-place check-floorplan
+
+# Hooks
+model:
+	$(MAKE) -C model check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,52 @@
+# Back-end stages after global placement, included by the Makefile
+
+PYTHON_EXE ?= python3
+
+$(eval $(call stage,4_cts,3_place.odb,cts,scripts/clock_report.tcl))
+$(eval $(call stage,5_1_grt,4_cts.odb,grt,scripts/clock_report.tcl))
+$(eval $(call stage,5_2_route,5_1_grt.odb,route))
+$(eval $(call stage,5_3_eco,5_2_route.odb,eco,scripts/clock_report.tcl))
+$(eval $(call stage,6_final,5_3_eco.odb,final,scripts/clock_report.tcl))
+
+# The final stage also writes the DEF, netlist and SPEF
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+# GDS
+$(BUILD)/6_final_gds.sig: $(BUILD)/6_final.odb FORCE
+	$(call signature,$@,$(BUILD)/6_final.sig flow/gds.py,$(TOOLS))
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
+	$(PYTHON_EXE) flow/gds.py $(BUILD) 2>&1 | tee $(BUILD)/logs/6_gds.log
+
+# Hand-off views: Liberty in one session per corner, SDC in one per mode
+VIEW_NAMES := slow fast func shift
+VIEWS := $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib \
+         $(BUILD)/views/$(DESIGN)_func.sdc $(BUILD)/views/$(DESIGN)_shift.sdc \
+         $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).v \
+         $(BUILD)/views/$(DESIGN).spef $(BUILD)/views/$(DESIGN).gds
+
+$(BUILD)/views.sig: $(BUILD)/6_final.gds FORCE
+	$(call signature,$@,$(BUILD)/6_final_gds.sig flow/views.tcl $(STAGE_COMMON),$(TOOLS))
+
+$(VIEWS) &: $(BUILD)/views.sig
+	mkdir -p $(BUILD)/views
+	for view in $(VIEW_NAMES); do \
+	    VIEW=$$view $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$view.log; \
+	done
+
+.PHONY: cts grt route eco final gds views
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(VIEWS)
+
+# Clock report of any stage: make clock-report CLOCK_STAGE=4_cts CLOCK_MODE=func
+CLOCK_STAGE ?= 6_final
+CLOCK_MODE ?= func
+.PHONY: clock-report
+clock-report:
+	CLOCK_REPORT_STAGE=$(CLOCK_STAGE) CLOCK_REPORT_MODE=$(CLOCK_MODE) $(OPENROAD) scripts/clock_report.tcl \
+	    2>&1 | tee $(BUILD)/logs/clock_report_$(CLOCK_STAGE)_$(CLOCK_MODE).log

@@ -1,0 +1,74 @@
+# Fill, final database, DEF, netlist and extracted parasitics
+
+source [file join [file dirname [info script]] setup.tcl]
+source $project_dir/scripts/clock_report.tcl
+set ::clock_tree_built 1
+load_stage 5_3_eco
+
+set block [ord::get_db_block]
+
+# Fill
+# Every gap in every row gets a filler, so that the wells and implants run
+# unbroken between the taps. Decap cells are left out, because added after
+# routing they can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $build_dir/reports/final_$net.rpt
+}
+
+# Physical-only masters stay out of the netlist
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+
+# The database and DEF are written before extraction, which drops the
+# router's patches from the wires.
+write_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $physical $build_dir/6_final.v
+
+# Parasitics
+# ASAP7's extraction rules hold a single corner, so one SPEF serves both STA
+# corners. Each corner reads it on its own, or the fast one keeps the
+# estimate.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
+
+# Reports
+# The platform gives M8 and M9 no resistance, which stops the grid analysis
+# (PSM-0021). These are the values of the kit's extraction rules. The drop
+# here is fed from every top strap and only shows that the grid holds
+# together; sign-off measures it from the bump sites.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+utl::teeFileBegin $build_dir/reports/final.rpt
+foreach corner {slow fast} {
+    puts [format "%-5s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f ps" $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+report_design_area
+report_cell_usage
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end -max_count 20
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -digits 1
+report_power -scene slow
+check_antennas -report_file $build_dir/reports/final_antennas.rpt
+foreach {net volts} {VDD 0.63 VSS 0.0} {
+    set_pdnsim_net_voltage -net $net -voltage $volts
+    analyze_power_grid -net $net -corner slow -error_file $build_dir/reports/final_ir_$net.rpt
+}
+utl::teeFileEnd
+report_clock_tree $build_dir/reports/6_final_clock.rpt

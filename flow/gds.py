@@ -1,0 +1,107 @@
+"""Stream 6_final.def to GDS with the ASAP7 layer map and the kit's cell layouts.
+
+Usage: python3 flow/gds.py BUILD_DIR
+"""
+
+import os
+import re
+import sys
+
+import klayout.db as db
+
+DESIGN = "pontoise_asp"
+
+
+def main():
+    build_dir = os.path.abspath(sys.argv[1])
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+    # LEF/DEF reading as the platform's technology sets it up (layer map,
+    # pins on datatype 251 and their labels on datatype 2). LEF paths are
+    # given in full, because a relative path in the technology file counts
+    # from the DEF's folder, and a missed LEF drops every via with only a
+    # warning.
+    technology = db.Technology()
+    technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = [os.path.join(platform, "lef", name) for name in (
+        "asap7_tech_1x_201209.lef",
+        "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
+        "fakeram_256x64.lef",
+        "fakeram7_256x32.lef",
+    )]
+    config.read_lef_with_def = False
+
+    # Regions and placement blockages have no layer in the map, and the reader
+    # would put them on a free layer number of the GDS.
+    config.produce_regions = False
+    config.produce_placement_blockages = False
+
+    layout = db.Layout()
+    layout.read(os.path.join(build_dir, "6_final.def"), options)
+    top = layout.cell(DESIGN)
+    if top is None:
+        sys.exit(f"6_final.def has no cell {DESIGN}")
+
+    # Cell views from LEF are cleared and replaced by the kit's layouts.
+    # Vias that the DEF reader built stay.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"):
+        layout.read(os.path.join(platform, "gds", name))
+
+    # Only the design's own hierarchy is written
+    stream = db.Layout()
+    stream.dbu = layout.dbu
+    stream.create_cell(DESIGN).copy_tree(top)
+
+    # The fakeram macros ship no layout, so they stay empty and are black
+    # boxes for the decks. Any other empty cell is an error.
+    errors = 0
+    for cell in stream.each_cell():
+        if cell.is_empty() and not re.match(r"fakeram", cell.name):
+            print(f"ERROR: cell {cell.name} has no layout")
+            errors += 1
+        if cell.name != DESIGN and cell.parent_cells() == 0:
+            print(f"ERROR: orphan cell {cell.name}")
+            errors += 1
+
+    # Every port needs its label on its pin
+    labels = set()
+    for index in stream.layer_indexes():
+        info = stream.get_info(index)
+        if info.datatype == 2:
+            for shape in stream.cell(DESIGN).shapes(index).each(db.Shapes.STexts):
+                labels.add(shape.text.string.replace("\\", ""))
+    ports = set()
+    with open(os.path.join(build_dir, "6_final.def")) as file:
+        inside = False
+        for line in file:
+            if line.startswith("PINS"):
+                inside = True
+            elif line.startswith("END PINS"):
+                break
+            elif inside:
+                match = re.match(r"\s*-\s+(\S+)", line)
+                if match:
+                    ports.add(match.group(1).replace("\\", ""))
+    missing = sorted(port for port in ports if port not in labels)
+    for port in missing[:20]:
+        print(f"ERROR: port {port} has no label")
+    errors += len(missing)
+
+    if errors:
+        sys.exit(f"{errors} errors, no GDS written")
+    output = os.path.join(build_dir, "6_final.gds")
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    stream.write(output + ".tmp", save)
+    os.replace(output + ".tmp", output)
+    print(f"Wrote {output}: {len(ports)} ports labelled")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,107 @@
+# Global route, repair on routed parasitics and antenna check
+
+source [file join [file dirname [info script]] setup.tcl]
+source $project_dir/scripts/clock_report.tcl
+set ::clock_tree_built 1
+load_stage 4_cts
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# Layers
+# Clocks stay on M4 to M7. The lower layers lose more of their capacity
+# because the cell pins, the M1 and M2 rails and the macro pins on M4 all
+# crowd them, and the crossbar's long runs belong on M5 to M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.20
+
+# Global route
+# Congestion is allowed here only so that the map is written, and the stage
+# stops below on any overflow.
+file delete -force {*}[glob -nocomplain $build_dir/reports/5_1_grt_congestion*.rpt]
+pin_access
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt \
+    -allow_congestion \
+    -verbose
+
+proc overflow_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+set overflow [overflow_count $build_dir/reports/5_1_grt_congestion.rpt]
+if {$overflow} {
+    write_db $build_dir/5_1_grt_congested.odb
+    error "global route leaves $overflow overflowing edges, see reports/5_1_grt_congestion.rpt and 5_1_grt_congested.odb"
+}
+
+# Repair on routed parasitics
+# Buffers and resized cells are legalized, and only their nets are routed again.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set cells_before [llength [$block getInsts]]
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_timing.rpt
+set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+
+foreach report {5_1_grt_congestion_design.rpt 5_1_grt_congestion_timing.rpt} {
+    set overflow [overflow_count $build_dir/reports/$report]
+    if {$overflow} {
+        write_db $build_dir/5_1_grt_congested.odb
+        error "incremental global route leaves $overflow overflowing edges, see reports/$report"
+    }
+}
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules, so this normally finds
+# nothing. It stays in the flow so that a rule added to the kit is repaired.
+set antenna_violations [check_antennas -report_file $build_dir/reports/5_1_grt_antennas.rpt]
+if {$antenna_violations} {
+    repair_antennas -iterations 5 -ratio_margin 20
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    set antenna_violations [check_antennas -report_file $build_dir/reports/5_1_grt_antennas.rpt]
+    if {$antenna_violations} {
+        error "$antenna_violations antenna violations remain after repair"
+    }
+}
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+write_stage 5_1_grt
+
+# Reports
+utl::teeFileBegin $build_dir/reports/grt.rpt
+puts "Cells added by repair: $cells_added"
+foreach corner {slow fast} {
+    puts [format "%-5s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f ps" $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end -max_count 20
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -digits 1
+utl::teeFileEnd
+report_clock_tree $build_dir/reports/5_1_grt_clock.rpt

@@ -1,0 +1,222 @@
+# Clock tree figures: skew, insertion delay and port-register spread by corner
+#
+# Sourced by a stage after flow/setup.tcl, this file only defines procedures.
+# Run on its own (openroad scripts/clock_report.tcl), it loads the stage named
+# by CLOCK_REPORT_STAGE (default 6_final) in the mode CLOCK_REPORT_MODE
+# (default func) and writes reports/<stage>_clock.rpt.
+
+# Arrival of the rising clock edge at a pin, in ps, for one corner. Like the
+# port budgets of the SDC, it is taken midway between the early and the late
+# arrival, and it is empty when no propagated clock reaches the pin.
+proc clock_arrival {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene clock] && $scene eq $corner} {
+                set edge [[sta::find_clock $clock] time rise]
+                lappend times [expr {[$path arrival] - $edge}]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    return [sta::time_sta_ui [expr {($early + $late) / 2.0}]]
+}
+
+# Register clock pins by clock, leaving out macros and clock gates, which are
+# not sinks of the tree for the budgets either.
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+        if {$cell eq "" || [string match ICG* [get_name $cell]]} {
+            continue
+        }
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Edge of a port, from its prefix
+proc port_edge {name} {
+    switch -glob -- $name {
+        ing_* { return west }
+        ras_* { return east }
+        axi_* { return north }
+        default { return south }
+    }
+}
+
+# Registers on timed port paths, as {clock pin name: {edge pin}}. An input counts
+# when a timed check (not a path delay) ends at a register, and an output
+# when a register starts its fan-in cone.
+proc port_register_pins {} {
+    set found {}
+    set inputs {}
+    foreach port [get_ports -filter "direction == input"] {
+        if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+            lappend inputs $port
+        }
+    }
+    set ends [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+        if {[$end is_path_delay] || ![$end is_check]} {
+            continue
+        }
+        set start [get_property $end startpoint]
+        if {![$start is_top_level_port]} {
+            continue
+        }
+        set clock_pin [[$end target_clk_path] pin]
+        dict set found [get_full_name $clock_pin] [list [port_edge [get_full_name $start]] $clock_pin]
+    }
+    foreach edge {west east north south} {
+        set outputs {}
+        foreach port [get_ports -filter "direction == output"] {
+            if {[port_edge [get_full_name $port]] eq $edge} {
+                lappend outputs $port
+            }
+        }
+        if {![llength $outputs]} {
+            continue
+        }
+        foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+            if {![$pin is_top_level_port]} {
+                dict set found [get_full_name $pin] [list $edge $pin]
+            }
+        }
+    }
+    return $found
+}
+
+# The STA pin of an odb instance terminal
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Skew, insertion delay and port-register spread for every clock at every
+# corner. Returns the worst port-register offset from the mean, in ps.
+proc report_clock_tree {report} {
+    sta::worst_slack_cmd max
+    set ports [port_register_pins]
+    set worst 0.0
+    set lines {}
+    lappend lines [format "%-6s %-5s %7s %9s %9s %9s %8s %7s %9s" \
+        clock corner sinks "mean ps" "min ps" "max ps" "skew ps" ports "spread ps"]
+    set details {}
+    set banks {}
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        set pins [register_clock_pins $clock]
+        foreach corner [sta::scenes] {
+            set arrivals {}
+            foreach pin $pins {
+                set time [clock_arrival $pin $corner]
+                if {$time ne ""} {
+                    dict set arrivals [get_full_name $pin] $time
+                }
+            }
+            if {![dict size $arrivals]} {
+                lappend lines [format "%-6s %-5s %7d  no propagated clock" $name $corner [llength $pins]]
+                continue
+            }
+            set values [dict values $arrivals]
+            set average [mean $values]
+            set offsets {}
+            dict for {pin time} $arrivals {
+                if {[dict exists $ports $pin]} {
+                    dict lappend offsets [lindex [dict get $ports $pin] 0] [expr {$time - $average}]
+                }
+            }
+            set spread 0.0
+            dict for {edge values_at_edge} $offsets {
+                foreach offset $values_at_edge {
+                    set spread [expr {max($spread, abs($offset))}]
+                }
+                lappend details [format "%-6s %-5s %-6s %6d %+9.1f %+9.1f %+9.1f" $name $corner $edge \
+                    [llength $values_at_edge] [mean $values_at_edge] \
+                    [tcl::mathfunc::min {*}$values_at_edge] [tcl::mathfunc::max {*}$values_at_edge]]
+            }
+
+            set clusters {}
+            dict for {pin time} $arrivals {
+                if {[regexp {^u_stage\.bank\[(\d+)\]\.} $pin -> bank]} {
+                    dict lappend clusters $bank $time
+                }
+            }
+            if {[dict size $clusters]} {
+                set cluster_means [lmap bank [lsort -integer [dict keys $clusters]] {mean [dict get $clusters $bank]}]
+                lappend banks [format "%-6s %-5s %5.1f ps between cluster means:%s" $name $corner \
+                    [expr {[tcl::mathfunc::max {*}$cluster_means] - [tcl::mathfunc::min {*}$cluster_means]}] \
+                    [join [lmap value $cluster_means {format " %.0f" $value}] ""]]
+            }
+
+            set port_count [llength [concat {*}[dict values $offsets]]]
+            set minimum [tcl::mathfunc::min {*}$values]
+            set maximum [tcl::mathfunc::max {*}$values]
+            lappend lines [format "%-6s %-5s %7d %9.1f %9.1f %9.1f %8.1f %7d %9.1f" $name $corner \
+                [dict size $arrivals] $average $minimum $maximum [expr {$maximum - $minimum}] $port_count $spread]
+            set worst [expr {max($worst, $spread)}]
+        }
+    }
+
+    set text [join $lines "\n"]
+    append text "\n\nPort registers by edge, offset from the clock's mean arrival (ps)\n"
+    append text [format "%-6s %-5s %-6s %6s %9s %9s %9s\n" clock corner edge count mean min max]
+    append text [join $details "\n"]
+    append text "\n\nBank clusters S0 to S15, mean arrival (ps)\n"
+    append text [join $banks "\n"]
+    append text [format "\n\nWorst port-register offset from the mean: %.1f ps\n" $worst]
+    puts $text
+    set file [open $report w]
+    puts $file $text
+    close $file
+    return $worst
+}
+
+# Stand-alone run, when no stage has set up the session
+if {[info procs ::load_stage] eq ""} {
+    source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
+    set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "6_final"}]
+    set mode [expr {[info exists ::env(CLOCK_REPORT_MODE)] ? $::env(CLOCK_REPORT_MODE) : "func"}]
+    set ::clock_tree_built 1
+    load_stage $stage $mode
+    set_wire_rc -clock -layer M5
+
+    # Parasitics: the stage's own SPEF, else extraction of a routed
+    # database, else the global routes, else placement
+    set spef $build_dir/$stage.spef
+    if {[file exists $spef]} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+    } elseif {[string match 5_2* $stage] || [string match 5_3* $stage] || [string match 6_* $stage]} {
+        set spef $build_dir/reports/${stage}_clock_report.spef
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $spef
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+    } elseif {[grt::have_routes]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+    report_clock_tree $build_dir/reports/${stage}_${mode}_clock.rpt
+}
