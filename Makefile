@@ -31,7 +31,7 @@ define signature
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place place ci-flow check-floorplan model bench signoff clean FORCE
+.PHONY: all synth floorplan global-place place ci-flow check-floorplan model bench own-checks signoff clean FORCE
 all: place
 
 # Synthesis (ORFS, flat, slow corner)
@@ -100,7 +100,16 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
-signoff:
+# The project's own checks of what the sign-off command does not measure
+own-checks:
+	bash tests/drain_latency/run.sh
+	bash scripts/fourstate/run.sh
+	bash scripts/scan_shift/run.sh
+	bash scripts/idle_power/run.sh
+	$(OPENROAD) scripts/check_utilization.tcl
+	tclsh scripts/check_slvt.tcl $(BUILD)/6_final.v
+
+signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

@@ -109,6 +109,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Likewise from pclk to clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
+set request_word [get_cells {u_apb.req_addr* u_apb.req_write* u_apb.req_wdata* u_apb.req_strb*}]
+# The APB request word is launched with its request and held until the
+# answer. The core uses it only after the request has passed both synchronizer
+# stages, at least two core periods after the word left its register, so the
+# word itself is bounded to two core periods.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from $request_word -to [get_clocks clk]
+
 # Asynchronous resets
 # rst_n and prst_n change with no relation to either clock and enter through
 # reset synchronizers (bypassed in scan mode). Each gets its own clock at zero

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow on the complete design. Slack is at the slow
+corner for setup and the fast corner for hold, with ideal clocks before the
+clock tree. A dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - G
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synthesis, three group sizes
+     - 4, 8, 16
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30,204 / 32,076 / 35,739
+     - ``synth_group_size.rst``
+   * - trial placement
+     - 8
+     - placement with timing repair
+     - -148.0
+     - -418.5
+     - -11.1
+     - \-
+     - \-
+     - 35,221
+     - ``place_trial.rst``
