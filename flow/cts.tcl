@@ -96,9 +96,9 @@ set_propagated_clock [all_clocks]
 # SRAM clock taps
 # Each SRAM takes its clock from the tree below its own clock net, outside
 # the port branches, at a tap near its clock pin that arrives about 40 ps
-# before the registers that drive its inputs. The early clock covers most of the 50 ps input hold, and
-# the address and data paths, which start in the bank cluster next to the
-# pins, have hundreds of ps of setup to spare.
+# before the registers that drive its inputs. The early clock covers most of
+# the 50 ps input hold, and the address and data paths, which start in the
+# bank cluster next to the pins, have hundreds of ps of setup to spare.
 set sram_lead 40.0
 set tap_reach [expr {round(40.0 * $dbu)}]
 
