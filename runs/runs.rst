@@ -38,3 +38,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 35,221
      - ``place_trial.rst``
+   * - CI flow, commit 9484776
+     - 4
+     - global placement, legalized, no timing repair
+     - -661.4
+     - -1255.9
+     - \-
+     - \-
+     - \-
+     - 32,194
+     - ``ci_global_place.rst``

@@ -29,7 +29,7 @@ the end yet, and timing after placement is not yet within 5% of the period.
 | Mutants caught | 85% of 30, 70% of 20 | 86.7% and 80.0%, 8 survivors open | CI source checks, commit 9484776 |
 | Drain access, every bank | at most 5 cycles | 4 cycles (RTL), 4 register stages (synthesized netlist) | `tests/drain_latency/run.sh` |
 | Synthesized logic cells | at most 144,000 | 114,104 (G = 4) | `runs/synth_group_size.rst` |
-| Utilization at the outline | 54% | 54.3% (floorplan, G = 4) | `scripts/check_utilization.tcl` on `2_floorplan.odb` |
+| Utilization at the outline | 54% | 54.1% after global placement (G = 4) | `runs/ci_global_place.rst` |
 | Setup at the slow corner after placement | no negative slack | -148 ps (G = 8 trial, before the fixes of commit d09d965) | `runs/place_trial.rst` |
 | Scan shift through every chain | all 16 | 16 of 16 (G = 8 trial placement) | `scripts/scan_shift/run.sh` |
 | Hold, SLVT share, static IR, idle ratio, DRC, LVS | see the specification | not measured yet | |
@@ -37,6 +37,8 @@ the end yet, and timing after placement is not yet within 5% of the period.
 Every open item stands in `signoff/pending` with its figure or reason. The
 figures of the trial placement predate the change of group size to 4, and the
 G = 4 netlist has been placed globally but not yet through timing repair.
+CI passes but takes about 100 minutes, mostly in timing-driven global
+placement, against an aim of 20.
 
 ## Layout of the repository
 
