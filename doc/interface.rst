@@ -373,7 +373,9 @@ Address   Name          Access Fields
 0x038     PARAMS        RO     [4:0] G, [31:16] minimum RING_PAGES
 ========= ============= ====== ============================================
 
-Every register resets to 0, except AXI_ID.RID (1), ID and PARAMS.
+Every register resets to 0, except AXI_ID.RID (1), ID and PARAMS. A new
+AXI_ID applies to bursts issued after the write. An AW or AR that is already
+presented keeps its ID until it is accepted.
 
 ``apb_irq`` is high when IRQ_STATUS and IRQ_ENABLE share a set bit. It is
 synchronized into ``pclk``, so it follows a change of IRQ_STATUS after a few
@@ -419,7 +421,8 @@ A core reset alone (``rst_n`` low, ``prst_n`` high) works as follows.
    strobes until it is accepted, as AXI requires. Every burst whose AW was
    presented then gets its remaining W beats with ``axi_wstrb`` = 0. Every
    outstanding B and R is taken.
-3. The AXI manager is then reset.
+3. The AXI manager is then reset. From then until the core leaves reset,
+   ``axi_bready`` and ``axi_rready`` are low, because nothing is owed.
 4. The core leaves reset when ``rst_n`` is high again and step 3 is done,
    even if ``rst_n`` rose earlier. If ``prst_n`` is seen low during the
    quiesce, the quiesce ends at once.

@@ -101,6 +101,15 @@ module asp_tb_l2_memory #(
     logic [31:0] random_state;
     logic [31:0] data_beats;
 
+    // After an AXI_ID change, requests already made may still carry the
+    // earlier ID, up to the first one that carries the new ID.
+    logic [3:0]   wid_now;
+    logic [3:0]   wid_earlier;
+    logic         wid_changing;
+    logic [3:0]   rid_now;
+    logic [3:0]   rid_earlier;
+    logic         rid_changing;
+
     // previous-cycle handshake state for the stability rules
     logic         aw_waiting;
     logic [51:0]  aw_held;
@@ -143,7 +152,8 @@ module asp_tb_l2_memory #(
     endtask
 
     task automatic check_request(input string channel, input logic [39:0] address, input logic [7:0] length,
-                                 input logic [3:0] id, input logic [3:0] expected_id);
+                                 input logic [3:0] id, input logic [3:0] expected_id, input logic earlier_ok,
+                                 input logic [3:0] earlier_id);
         if (length > 8'd15)
             report($sformatf("%s burst of %0d beats", channel, length + 1));
         if (address[4:0] != 5'd0)
@@ -152,7 +162,7 @@ module asp_tb_l2_memory #(
             report($sformatf("%s burst at %h, %0d beats, crosses a 4 KB boundary", channel, address, length + 1));
         if (address < window_base || position(address) + 32'(length) >= window_beats)
             report($sformatf("%s burst at %h, %0d beats, outside the ring", channel, address, length + 1));
-        if (id != expected_id)
+        if (id != expected_id && !(earlier_ok && id == earlier_id))
             report($sformatf("%s ID %0d, expected %0d", channel, id, expected_id));
     endtask
 
@@ -216,6 +226,12 @@ module asp_tb_l2_memory #(
             b_event_addr <= '0;
             b_event_len <= '0;
             b_event_count <= '0;
+            wid_now <= expect_wid;
+            wid_earlier <= expect_wid;
+            wid_changing <= 1'b0;
+            rid_now <= expect_rid;
+            rid_earlier <= expect_rid;
+            rid_changing <= 1'b0;
         end else begin
             cycle = cycle + 1;
 
@@ -238,9 +254,26 @@ module asp_tb_l2_memory #(
             ar_waiting <= axi_arvalid && !axi_arready;
             ar_held <= {axi_arid, axi_arlen, axi_araddr};
 
+            // ID changes
+            if (expect_wid != wid_now) begin
+                wid_earlier <= wid_now;
+                wid_now <= expect_wid;
+                wid_changing <= 1'b1;
+            end else if (axi_awvalid && axi_awready && axi_awid == expect_wid) begin
+                wid_changing <= 1'b0;
+            end
+            if (expect_rid != rid_now) begin
+                rid_earlier <= rid_now;
+                rid_now <= expect_rid;
+                rid_changing <= 1'b1;
+            end else if (axi_arvalid && axi_arready && axi_arid == expect_rid) begin
+                rid_changing <= 1'b0;
+            end
+
             // write address
             if (axi_awvalid && axi_awready) begin
-                check_request("AW", axi_awaddr, axi_awlen, axi_awid, expect_wid);
+                check_request("AW", axi_awaddr, axi_awlen, axi_awid, expect_wid, wid_changing || expect_wid != wid_now,
+                              expect_wid != wid_now ? wid_now : wid_earlier);
                 aw_address_queue.push_back(axi_awaddr);
                 aw_length_queue.push_back(axi_awlen);
                 aw_error_queue.push_back(b_error_armed && burst_covers(axi_awaddr, axi_awlen, b_error_position));
@@ -310,7 +343,8 @@ module asp_tb_l2_memory #(
 
             // read address
             if (axi_arvalid && axi_arready) begin
-                check_request("AR", axi_araddr, axi_arlen, axi_arid, expect_rid);
+                check_request("AR", axi_araddr, axi_arlen, axi_arid, expect_rid, rid_changing || expect_rid != rid_now,
+                              expect_rid != rid_now ? rid_now : rid_earlier);
                 r_due_queue.push_back(cycle + latency(r_latency_min, r_latency_max));
                 r_address_queue.push_back(axi_araddr);
                 r_length_queue.push_back(axi_arlen);

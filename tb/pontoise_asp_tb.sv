@@ -344,9 +344,6 @@ module pontoise_asp_tb;
         int first_vector;
         int first_beat;
         int first_chunk;
-        int index;
-        int chunk;
-        int beat;
 
         folder = {case_root, "/", name};
         first_vector = vector_total;
@@ -366,12 +363,27 @@ module pontoise_asp_tb;
         $readmemh({folder, "/ingress.hex"}, vectors, first_vector);
         $readmemh({folder, "/wbeats.hex"}, beats, first_beat);
         $readmemh({folder, "/chunks.hex"}, chunk_words, first_chunk);
+        index_case(name, int'(count_words[0]), int'(count_words[1]));
+    endtask
+
+    // Frames the vectors and beats placed after the previous case into chunks and sections.
+    task automatic index_case(input string name, input int vector_count, input int beat_count);
+        int first_vector;
+        int first_beat;
+        int first_chunk;
+        int index;
+        int chunk;
+        int beat;
+
+        first_vector = vector_total;
+        first_beat = beat_total;
+        first_chunk = chunk_total;
 
         // meshlet framing, with the protections of the ingress rules
         index = first_vector;
         chunk = first_chunk;
         beat = first_beat;
-        while (index < first_vector + int'(count_words[0])) begin
+        while (index < first_vector + vector_count) begin
             int vertex;
             int attributes;
             logic [3:0] attribute;
@@ -384,7 +396,7 @@ module pontoise_asp_tb;
             attributes = 0;
             attribute = vectors[index][267:264];
             ends_meshlet = 1'b0;
-            while (!ends_meshlet && index < first_vector + int'(count_words[0])) begin
+            while (!ends_meshlet && index < first_vector + vector_count) begin
                 vector_vertex[index] = 8'(vertex);
                 vector_attr[index] = attribute;
                 ends_attribute = vectors[index][268] || vertex == 255;
@@ -412,8 +424,8 @@ module pontoise_asp_tb;
             beat = beat + chunk_beats[chunk];
             chunk = chunk + 1;
         end
-        if (beat - first_beat != int'(count_words[1]))
-            fail($sformatf("case %s: chunks.hex sums to %0d beats, count.hex gives %0d", name, beat - first_beat, count_words[1]));
+        if (beat - first_beat != beat_count)
+            fail($sformatf("case %s: chunks.hex sums to %0d beats, count.hex gives %0d", name, beat - first_beat, beat_count));
 
         // section table from the expected headers
         for (int number = first_chunk; number < chunk; number++) begin
@@ -455,7 +467,139 @@ module pontoise_asp_tb;
         vector_total = index;
         beat_total = beat;
         chunk_total = chunk;
-        $display("case %s: %0d vectors, %0d chunks, %0d beats", name, count_words[0], chunk - first_chunk, count_words[1]);
+        $display("case %s: %0d vectors, %0d chunks, %0d beats", name, vector_count, chunk - first_chunk, beat_count);
+    endtask
+
+    // Bench-made chunks, coded by the spill format rules so that a run can pick
+    // its own tags and lane stream lengths.
+    localparam int STREAM_BITS = 64 * 67;
+
+    task automatic pack_stream(input int first_vector, input int count, input int component,
+                               output logic [STREAM_BITS-1:0] bits, output int words);
+        logic [31:0] zigzag [128];
+        int length;
+        for (int vertex = 0; vertex < count; vertex++) begin
+            logic [31:0] value;
+            logic [31:0] previous;
+            logic [31:0] delta;
+            value = vectors[first_vector + vertex][32 * component +: 32];
+            previous = vertex == 0 ? 32'd0 : vectors[first_vector + vertex - 1][32 * component +: 32];
+            delta = value - previous;
+            zigzag[vertex] = {delta[30:0], 1'b0} ^ {32{delta[31]}};
+        end
+        bits = '0;
+        length = 0;
+        for (int group = 0; group < count; group += GROUP_SIZE) begin
+            logic [31:0] combined;
+            int width;
+            combined = '0;
+            for (int vertex = group; vertex < group + GROUP_SIZE && vertex < count; vertex++)
+                combined = combined | zigzag[vertex];
+            width = 0;
+            for (int bit_index = 0; bit_index < 32; bit_index++)
+                if (combined[bit_index])
+                    width = bit_index + 1;
+            for (int bit_index = 0; bit_index < 6; bit_index++)
+                bits[length + bit_index] = width[bit_index];
+            length = length + 6;
+            for (int vertex = group; vertex < group + GROUP_SIZE && vertex < count; vertex++) begin
+                for (int bit_index = 0; bit_index < width; bit_index++)
+                    bits[length + bit_index] = zigzag[vertex][bit_index];
+                length = length + width;
+            end
+        end
+        words = (length + 63) / 64;
+    endtask
+
+    // Writes the expected beats of one meshlet after the last beats in use.
+    task automatic pack_chunk(input int first_vector, input int vertices, input int attributes, input int tag,
+                              output int beat_count);
+        beat_count = 0;
+        for (int attribute = 0; attribute < attributes; attribute++)
+            for (int first = 0; first < vertices; first += 128) begin
+                logic [STREAM_BITS-1:0] stream [8];
+                logic [63:0] words [560];
+                int lengths [8];
+                int start;
+                int count;
+                int total;
+                start = first_vector + attribute * vertices;
+                count = vertices - first < 128 ? vertices - first : 128;
+                for (int lane = 0; lane < 8; lane++)
+                    pack_stream(start + first, count, lane, stream[lane], lengths[lane]);
+                words[0] = '0;
+                for (int lane = 0; lane < 8; lane++)
+                    words[0][8 * lane +: 8] = 8'(lengths[lane]);
+                words[1] = '0;
+                words[1][6:0] = 7'(count - 1);
+                words[1][15:8] = 8'(first);
+                words[1][19:16] = vectors[start][267:264];
+                words[1][20] = attribute == attributes - 1 && first + count == vertices;
+                words[1][28:24] = 5'(GROUP_SIZE);
+                words[1][39:32] = 8'(tag);
+                total = 2;
+                for (int lane = 0; lane < 8; lane++)
+                    for (int word = 0; word < lengths[lane]; word++) begin
+                        words[total] = stream[lane][64 * word +: 64];
+                        total = total + 1;
+                    end
+                while (total % 4 != 0) begin
+                    words[total] = '0;
+                    total = total + 1;
+                end
+                for (int word = 0; word < total; word += 4)
+                    beats[beat_total + beat_count + word / 4] = {words[word + 3], words[word + 2], words[word + 1],
+                                                                 words[word]};
+                beat_count = beat_count + total / 4;
+            end
+    endtask
+
+    // Components whose bit is set in the mask of their attribute get random
+    // values. The others stay 0, which codes to one word per lane stream up to
+    // 40 vertices.
+    task automatic make_chunk(input string name, input int tag, input int vertices, input int attributes,
+                              input logic [7:0] first_mask, input logic [7:0] later_mask);
+        int beat_count;
+        if (vector_total + vertices * attributes > MAX_VECTORS || beat_total + 140 * attributes * 2 > MAX_BEATS) begin
+            fail({"chunk ", name, " does not fit the bench arrays"});
+            return;
+        end
+        for (int attribute = 0; attribute < attributes; attribute++)
+            for (int vertex = 0; vertex < vertices; vertex++) begin
+                logic [271:0] vector;
+                vector = '0;
+                for (int component = 0; component < 8; component++)
+                    if (attribute == 0 ? first_mask[component] : later_mask[component])
+                        vector[32 * component +: 32] = next_random();
+                vector[263:256] = 8'(tag);
+                vector[267:264] = 4'(attribute);
+                vector[268] = vertex == vertices - 1;
+                vector[269] = vertex == vertices - 1 && attribute == attributes - 1;
+                vectors[vector_total + attribute * vertices + vertex] = vector;
+            end
+        pack_chunk(vector_total, vertices, attributes, tag, beat_count);
+        chunk_words[chunk_total] = {8'(tag), 16'(beat_count)};
+        index_case(name, vertices * attributes, beat_count);
+    endtask
+
+    // The bench packer must agree with the beats of a case before its own chunks are trusted.
+    task automatic check_packer(input string name);
+        for (int number = 0; number < case_chunks[name]; number++) begin
+            int chunk;
+            int beat_count;
+            chunk = case_chunk(name, number);
+            pack_chunk(chunk_first_vector[chunk], chunk_vertices[chunk], chunk_vectors[chunk] / chunk_vertices[chunk],
+                       chunk_tag[chunk], beat_count);
+            if (beat_count != chunk_beats[chunk])
+                fail($sformatf("bench packer gives %0d beats for chunk %0d of %s, the case %0d", beat_count, number,
+                               name, chunk_beats[chunk]));
+            else
+                for (int beat = 0; beat < beat_count; beat++)
+                    if (beats[beat_total + beat] != beats[chunk_first_beat[chunk] + beat]) begin
+                        fail($sformatf("bench packer differs from %s chunk %0d at beat %0d", name, number, beat));
+                        break;
+                    end
+        end
     endtask
 
     function automatic int case_chunk(input string name, input int number);
@@ -1022,6 +1166,24 @@ module pontoise_asp_tb;
         end
     end
 
+    // Once the quiesce has taken every owed response, B and R lead only into
+    // core logic that is still in reset, so neither channel may be ready
+    // until rst_n rises.
+    int     fabric_quiet = 0;
+    longint ready_fault_hold = -1;
+
+    always @(posedge clk) begin
+        if (fabric_busy() || axi_wvalid)
+            fabric_quiet <= 0;
+        else if (fabric_quiet < 1000)
+            fabric_quiet <= fabric_quiet + 1;
+        if (!rst_n && core_hold && cycle >= hold_start + 2 * GRACE + 6 && fabric_quiet >= 8 &&
+            (axi_bready || axi_rready) && ready_fault_hold != hold_start) begin
+            fail($sformatf("bready %0d rready %0d after the quiesce while rst_n is low", axi_bready, axi_rready));
+            ready_fault_hold <= hold_start;
+        end
+    end
+
     always @(posedge pclk) begin
         if (apb_hold && pcycle >= apb_hold_start + 3) begin
             if (apb_pready)
@@ -1395,6 +1557,37 @@ module pontoise_asp_tb;
         auto_max_outstanding = outstanding;
     endfunction
 
+    // Clears the end flags that the ingress rules make redundant, the last
+    // vertex flag on vertex 255 and the last attribute flag of a sixteenth attribute.
+    task automatic drop_redundant_flags(input string name);
+        for (int number = 0; number < case_chunks[name]; number++) begin
+            int chunk;
+            int last;
+            chunk = case_chunk(name, number);
+            last = chunk_first_vector[chunk] + chunk_vectors[chunk] - 1;
+            for (int index = chunk_first_vector[chunk]; index <= last; index++)
+                if (vector_vertex[index] == 8'd255)
+                    vectors[index][268] = 1'b0;
+            if (chunk_vectors[chunk] == 16 * chunk_vertices[chunk])
+                vectors[last][269] = 1'b0;
+        end
+    endtask
+
+    // AXI_ID changes while an AW, and an AR where one comes in time, waits for
+    // its ready. The waiting request must not change.
+    task automatic change_ids_while_waiting(input logic [3:0] write_id, input logic [3:0] read_id);
+        longint start;
+        aw_ready_pct <= 8'd0;
+        ar_ready_pct <= 8'd0;
+        start = cycle;
+        while (!(axi_awvalid && axi_arvalid) && cycle < start + 3000)
+            @(posedge clk);
+        if (!axi_awvalid)
+            fail("no AW waiting for its ready when AXI_ID was changed");
+        set_axi_ids(write_id, read_id);
+        wait_cycles(30);
+    endtask
+
     //--------------------------------------------------------------------
     // Runs
     //--------------------------------------------------------------------
@@ -1440,7 +1633,9 @@ module pontoise_asp_tb;
     // Random back-pressure on every interface.
     task automatic run_stalls();
         logic [31:0] data;
+        logic ids_changed;
         load_case("mixed");
+        drop_redundant_flags("mixed");
         power_up_reset(1'b0);
         fabric_settings(60, 70, 50, 60, 5, 60, 5, 60);
         set_axi_ids(4'h3, 4'h7);
@@ -1453,7 +1648,13 @@ module pontoise_asp_tb;
         auto_settings(1, 100, 3);
         void'(send_case("mixed"));
         ing_stop = send_list.size();
+        ids_changed = 1'b0;
         while (ing_seq < send_list.size() || auto_next < send_list.size() || fetch_outstanding > 0) begin
+            if (!ids_changed && ing_seq > send_list.size() / 2) begin
+                change_ids_while_waiting(4'hC, 4'h9);
+                fabric_settings(60, 70, 50, 60, 5, 60, 5, 60);
+                ids_changed = 1'b1;
+            end
             case (pick(0, 3))
                 0: begin
                     apb_read(STATUS, data);
@@ -1540,7 +1741,11 @@ module pontoise_asp_tb;
         int rerr_middle;
         logic [39:0] first_address;
         int first_tag;
+        int near_error;
         load_case("small");
+        make_chunk("error_tag", 11, 3, 1, 8'hFF, 8'hFF);
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+            make_chunk($sformatf("near%0d", bit_index), 11 ^ (1 << bit_index), 3, 1, 8'hFF, 8'hFF);
         power_up_reset(1'b0);
         fabric_settings(100, 100, 100, 100, 10, 30, 10, 30);
         apb_write(IRQ_ENABLE, 32'h3);
@@ -1609,6 +1814,25 @@ module pontoise_asp_tb;
         wait_irq(1'b0);
         if (error_beats < 5)
             fail($sformatf("only %0d error beats for three B errors and two R errors", error_beats));
+
+        // A B error marks its own tag only. The tags one bit away from it are
+        // admitted before and after it and must still be answered with data.
+        berr_seen = 1'b0;
+        for (int bit_index = 0; bit_index < 4; bit_index++)
+            void'(send_case($sformatf("near%0d", bit_index)));
+        near_error = send_case("error_tag");
+        for (int bit_index = 4; bit_index < 8; bit_index++)
+            void'(send_case($sformatf("near%0d", bit_index)));
+        arm_write_error(predicted_start(near_error));
+        ing_stop = send_list.size();
+        wait_all_done(40000);
+        if (!seq_error[near_error])
+            fail("the B error armed for tag 11 hit another burst");
+        apb_expect(IRQ_STATUS, 32'h7, 32'h1);
+        apb_expect(ERR_TAG, 32'hFF, 32'd11);
+        apb_expect(ERR_ADDR_LO, 32'hFFFF_FFFF, berr_address[31:0]);
+        apb_write(IRQ_STATUS, 32'h1);
+        wait_irq(1'b0);
         check_drained();
     endtask
 
@@ -2181,6 +2405,14 @@ module pontoise_asp_tb;
     // One-word lanes and short sections for bank and quad conflicts.
     task automatic run_collisions();
         load_case("small");
+        check_packer("small");
+
+        // Uneven lane streams: the first section has one wide lane pair and
+        // one-word streams elsewhere, and the wide sections behind it land
+        // while it is unpacked.
+        for (int lane = 0; lane < 4; lane++)
+            make_chunk($sformatf("lag%0d", lane), 48 + lane, 40, 3, 8'h11 << lane, 8'hFF);
+
         power_up_reset(1'b0);
         fabric_settings(100, 100, 100, 100, 12, 12, 12, 12);
         program_ring(BASE_A, MIN_PAGES);
@@ -2188,6 +2420,12 @@ module pontoise_asp_tb;
         void'(send_case("small"));
         ing_stop = send_list.size();
         wait_all_done(200000);
+
+        // uneven lane streams
+        for (int lane = 0; lane < 4; lane++)
+            void'(send_case($sformatf("lag%0d", lane)));
+        ing_stop = send_list.size();
+        wait_all_done(20000);
         check_drained();
     endtask
 
