@@ -1,9 +1,4 @@
 # Pontoise-ASP build
-#
-# Every stage writes build/pontoise_asp/<stage>.odb. A stage reruns when the
-# content of its inputs or settings changes, not their dates: each one has a
-# signature file holding a hash of its inputs, rewritten only when the hash
-# differs, so a fresh checkout over an existing build/ reuses it.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -24,7 +19,10 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 STAGE_COMMON := flow/setup.tcl $(CONSTRAINTS)
 TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 
-# signature(file, inputs, settings): write the hash only when it changes
+# signature(file, inputs, settings): a stage reruns when the content of its
+# inputs or settings changes, not their dates. The signature file holds their
+# hash and is rewritten only when that changes, so a fresh checkout laid over
+# an existing build/ rebuilds nothing.
 define signature
 	@mkdir -p $(dir $(1))
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
@@ -80,7 +78,7 @@ $(BUILD)/3_place_image.sig: $(BUILD)/3_place.odb FORCE
 
 $(BUILD)/3_place.png: $(BUILD)/3_place_image.sig
 	$(OPENROAD) flow/image.tcl 2>&1 | tee $(BUILD)/logs/3_place_image.log
-	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/3_place.def -rd out_file=$@ 2>&1 | tee -a $(BUILD)/logs/3_place_image.log
+	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/3_place.def -rd macro_file=$(BUILD)/3_place_macros.txt -rd out_file=$@ 2>&1 | tee -a $(BUILD)/logs/3_place_image.log
 	test -s $@
 
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png

@@ -44,8 +44,6 @@ set scan_area [expr {$flops * $scan_growth}]
 #   (1.25 H - 2 m) (H - 2 m) = core_area, solved for the die height H.
 # The core width is then rounded up to 0.432 um (eight sites, nine M5 tracks)
 # and the core height to 2.16 um (eight rows), so the ratio moves a little.
-# With the plan's 8,500 um2 of cells and 14,747 um2 of macros this gives a die
-# of about 236 x 189 um.
 set utilization 0.54
 set aspect 1.25
 set margin 2.16

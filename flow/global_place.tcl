@@ -9,6 +9,11 @@ global_placement -timing_driven -routability_driven -density 0.60
 # Scan chains follow the placed flops
 source $flow_dir/scan_stitch.tcl
 
+# Synthesis leaves one tie cell for the whole block, so every constant input
+# gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
 detailed_placement
 check_placement -verbose
 

@@ -21,14 +21,15 @@ index = view.load_layout(def_file, options, True)
 layout = view.cellview(index).layout()
 top = layout.top_cell()
 
-# Cells merged into one area, macros drawn solid, taps left out
-macros = pya.Region()
+# Cells merged into one area, taps left out, macros drawn solid
 cells = pya.Region()
 for inst in top.each_inst():
-    if inst.cell.name.startswith("fakeram"):
-        macros.insert(inst.bbox())
-    elif not inst.cell.name.startswith("TAPCELL"):
+    if not inst.cell.name.startswith(("TAPCELL", "fakeram")):
         cells.insert(inst.bbox())
+macros = pya.Region()
+with open(macro_file) as boxes:
+    for line in boxes:
+        macros.insert(pya.DBox(*(float(value) for value in line.split())).to_itype(layout.dbu))
 
 view.clear_layers()
 for name, region, fill, frame in [

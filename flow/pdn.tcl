@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and the macros alike, and the M8 and M9 mesh carries power only, with M9 as
 # the block's supply pins for the shader engine's grid above. M6 and M8 both
 # run east to west, so narrow M7 straps every 10.8 um join them; they take
-# about 5% of the M7 tracks.
+# about 7% of the M7 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays above M6 break the kit's cut spacing (V6 cuts end up
-# 34 nm apart against 45), so the cuts are spread to the pitches that pass.
+# 34 nm apart against 45), so the cuts above M6 get a wider pitch.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -45,9 +45,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # Horizontal pins on M4 on the west and east edges, vertical pins on M5 on the
-# north and south edges, both on a 0.048 um pitch with tracks at 0.012 um.
-# Pins spread evenly over the core's span of their edge, west to east and
-# south to north in reverse port order (so north to south in port order), each a whole number of tracks from the last.
+# north and south edges, both on the 0.048 um track pitch. Pins spread evenly
+# over the core's span of their edge, a whole number of tracks apart, in port
+# order from west to east and from north to south.
 set pitch 0.048
 set offset 0.012
 set depth 0.240

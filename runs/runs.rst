@@ -48,3 +48,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 32,194
      - ``ci_global_place.rst``
+   * - placement with repair
+     - 4
+     - placement with timing repair
+     - -78.1
+     - -102.5
+     - -10.8
+     - \-
+     - \-
+     - 33,007
+     - ``place_g4.rst``

@@ -11,8 +11,8 @@ at 1.0 GHz, flat, with 22 SRAM macros.
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed design of the trial run described in
-`runs/place_trial.rst`.
+The picture is the placed design (G = 4, after timing repair) described in
+`runs/place_g4.rst`.
 
 ## Status
 
@@ -28,15 +28,16 @@ the end yet, and timing after placement is not yet within 5% of the period.
 | Line and branch coverage | 90% and 90% | 99.3% and 98.4% | CI source checks, commit 9484776 |
 | Mutants caught | 85% of 30, 70% of 20 | 86.7% and 80.0%, 8 survivors open | CI source checks, commit 9484776 |
 | Drain access, every bank | at most 5 cycles | 4 cycles (RTL), 4 register stages (synthesized netlist) | `tests/drain_latency/run.sh` |
-| Synthesized logic cells | at most 144,000 | 114,104 (G = 4) | `runs/synth_group_size.rst` |
+| Synthesized logic cells | at most 144,000 | 114,104 (G = 4, first synthesis) | `runs/synth_group_size.rst` |
 | Utilization at the outline | 54% | 54.1% after global placement (G = 4) | `runs/ci_global_place.rst` |
-| Setup at the slow corner after placement | no negative slack | -148 ps (G = 8 trial, before the fixes of commit d09d965) | `runs/place_trial.rst` |
+| Setup at the slow corner after placement | no negative slack | -78.1 ps, TNS -102.5 ns (G = 4, ideal clocks) | `runs/place_g4.rst` |
+| Hold at the fast corner after placement | no negative slack | -10.8 ps at the SRAM inputs (ideal clocks) | `runs/place_g4.rst` |
 | Scan shift through every chain | all 16 | 16 of 16 (G = 8 trial placement) | `scripts/scan_shift/run.sh` |
 | Hold, SLVT share, static IR, idle ratio, DRC, LVS | see the specification | not measured yet | |
 
 Every open item stands in `signoff/pending` with its figure or reason. The
-figures of the trial placement predate the change of group size to 4, and the
-G = 4 netlist has been placed globally but not yet through timing repair.
+clock tree has only been tried on the older G = 8 placement, where it missed
+the port-register arrival spread and did not converge in setup repair.
 CI passes but takes about 100 minutes, mostly in timing-driven global
 placement, against an aim of 20.
 
