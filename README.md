@@ -17,7 +17,8 @@ The picture is the placed design (G = 4, after timing repair) described in
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the reference model,
-the ring protocol models and the flow through global placement are in place.
+the ring protocol models and the flow through placement with timing repair are
+in place.
 Clock tree, routing, GDS and the complete sign-off run have not been run to
 the end yet, and timing after placement is not yet within 5% of the period.
 
@@ -26,14 +27,14 @@ the end yet, and timing after placement is not yet within 5% of the period.
 | Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 | CI source checks, commit 9484776 |
 | Bench runs passing | all | 11 of 11 | CI source checks, commit 9484776 |
 | Line and branch coverage | 90% and 90% | 99.3% and 98.4% | CI source checks, commit 9484776 |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7% and 80.0%, 8 survivors open | CI source checks, commit 9484776 |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85.0%, 4 survivors open | `signoff --only mutants` with the bench of commit d9c72f2 |
 | Drain access, every bank | at most 5 cycles | 4 cycles (RTL), 4 register stages (synthesized netlist) | `tests/drain_latency/run.sh` |
 | Synthesized logic cells | at most 144,000 | 114,104 (G = 4, first synthesis) | `runs/synth_group_size.rst` |
 | Utilization at the outline | 54% | 54.1% after global placement (G = 4) | `runs/ci_global_place.rst` |
 | Setup at the slow corner after placement | no negative slack | -78.1 ps, TNS -102.5 ns (G = 4, ideal clocks) | `runs/place_g4.rst` |
 | Hold at the fast corner after placement | no negative slack | -10.8 ps at the SRAM inputs (ideal clocks) | `runs/place_g4.rst` |
 | Scan shift through every chain | all 16 | 16 of 16 (G = 8 trial placement) | `scripts/scan_shift/run.sh` |
-| Hold, SLVT share, static IR, idle ratio, DRC, LVS | see the specification | not measured yet | |
+| SLVT share, static IR, idle ratio, DRC, LVS | see the specification | not measured yet | |
 
 Every open item stands in `signoff/pending` with its figure or reason. The
 clock tree has only been tried on the older G = 8 placement, where it missed
