@@ -201,7 +201,14 @@ bench's workload run the refetch output fell by about one vertex in 1,000
 cycles.
 
 Full scan uses 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 15
-holds only ``pclk`` flops, so no chain crosses a clock domain.
+holds only ``pclk`` flops, so no chain crosses a clock domain. The chains are
+first stitched by location after global placement. Once the clock tree is
+built they are stitched again, still in 15 vertical strips of equal length,
+but each chain now visits its flops one clock leaf net at a time. Neighbours
+on a chain then share a clock buffer, and only the steps from one leaf to the
+next can miss hold in shift. On the clock tree of the frozen RTL
+(``runs/backend_freeze.rst``) this took the scan inputs with less than 5 ps
+of hold slack from 6,862 to 815 before any repair.
 
 Port budgets
 ------------

@@ -3,7 +3,7 @@
 PYTHON_EXE ?= python3
 
 # Clock tree in two sessions, so that repair can be run again on a kept tree
-$(eval $(call stage,4_1_cts,3_place.odb,cts,scripts/clock_report.tcl))
+$(eval $(call stage,4_1_cts,3_place.odb,cts,scripts/clock_report.tcl flow/scan_stitch.tcl flow/scan_restitch.tcl))
 $(eval $(call stage,4_cts,4_1_cts.odb,cts_repair,scripts/clock_report.tcl))
 $(eval $(call stage,5_1_grt,4_cts.odb,grt,scripts/clock_report.tcl))
 $(eval $(call stage,5_2_route,5_1_grt.odb,route))

@@ -382,6 +382,8 @@ dict for {edge names} $branch_members {
 }
 puts "Port registers moved to another leaf: $moved"
 
+source $flow_dir/scan_restitch.tcl
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -73,6 +73,14 @@ set report [open $build_dir/reports/floorplan.rpt w]
 puts $report $derivation
 close $report
 
+# Synthesis buffers
+# ABC buffers for its own load model (about 11,000 BUFx2 here). They are
+# removed once the outline is set, and placement buffers what the placed wires
+# need, which gives the router fewer instances.
+set cells_before [llength [$block getInsts]]
+remove_buffers
+puts "Synthesis buffers removed: [expr {$cells_before - [llength [$block getInsts]]}]"
+
 initialize_floorplan \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \

@@ -11,7 +11,10 @@ if {![grt::have_routes]} {
 
 # Signals and clocks route on M2 to M7 (set_routing_layers in load_stage).
 # M8 and M9 carry only the power mesh.
+# The router stops after 16 passes, where the flat block's markers have
+# mostly settled. The ECO stage routes the nets of any that remain again.
 detailed_route \
+    -droute_end_iter 16 \
     -output_drc $build_dir/reports/5_2_route_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1

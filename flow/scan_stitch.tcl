@@ -1,7 +1,12 @@
-# Scan chains by location, sourced by place.tcl after global placement.
-# Chain 15 takes the pclk flops, chains 0 to 14 share the clk flops equally.
+# Scan chains by location, sourced after global placement and again after
+# the clock tree (scan_by_leaf set), when each chain visits its flops leaf net
+# by leaf net. Chain 15 takes the pclk flops, chains 0 to 14 share the clk
+# flops equally.
 
 set block [ord::get_db_block]
+if {![info exists scan_by_leaf]} {
+    set scan_by_leaf 0
+}
 set chain_count 16
 set core_chains 15
 
@@ -72,7 +77,7 @@ foreach inst $flops {
         error "[$inst getName] is clocked from '$domain', not clk or pclk"
     }
     lassign [$inst getLocation] x y
-    lappend units($domain) [list $x $y $members]
+    lappend units($domain) [list $x $y $members [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # Chains by location
@@ -98,7 +103,48 @@ proc snake {units} {
     return $order
 }
 
-set by_x [lsort -integer -index 0 $units(clk)]
+# Leaf groups, after the clock tree
+# Flops on one leaf net see nearly the same clock, so a chain that steps from
+# one to the next needs no hold buffer. Within a strip the leaf groups are
+# walked in snake order of their centroids, and each group in snake order of
+# its own flops. Groups are cut at the strip edges to keep the chains equal.
+proc leaf_order {units} {
+    set groups {}
+    foreach unit $units {
+        dict lappend groups [lindex $unit 3] $unit
+    }
+    set centroids {}
+    dict for {leaf members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach unit $members {
+            incr sum_x [lindex $unit 0]
+            incr sum_y [lindex $unit 1]
+        }
+        set count [llength $members]
+        lappend centroids [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+    }
+    set order {}
+    foreach centroid [snake $centroids] {
+        lappend order {*}[snake [dict get $groups [lindex $centroid 2]]]
+    }
+    return $order
+}
+
+if {$scan_by_leaf} {
+    set groups {}
+    foreach unit $units(clk) {
+        dict lappend groups [lindex $unit 3] $unit
+    }
+    set by_x {}
+    foreach leaf [lsort -integer -index 1 [lmap {leaf members} $groups {
+        list $leaf [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 0}]] / [llength $members]}]
+    }]] {
+        lappend by_x {*}[lsort -integer -index 0 [dict get $groups [lindex $leaf 0]]]
+    }
+} else {
+    set by_x [lsort -integer -index 0 $units(clk)]
+}
 set total 0
 foreach unit $by_x {
     incr total [llength [lindex $unit 2]]
@@ -113,9 +159,17 @@ foreach unit $by_x {
     incr counted [llength [lindex $unit 2]]
 }
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set chains($chain) [snake $strip($chain)]
+    if {$scan_by_leaf} {
+        set chains($chain) [leaf_order $strip($chain)]
+    } else {
+        set chains($chain) [snake $strip($chain)]
+    }
 }
-set chains(15) [snake $units(pclk)]
+if {$scan_by_leaf} {
+    set chains(15) [leaf_order $units(pclk)]
+} else {
+    set chains(15) [snake $units(pclk)]
+}
 
 # Stitching
 # Every chain runs from scan_in[i] to scan_out[i]. The RTL ties scan_out low,
