@@ -48,8 +48,11 @@ puts [format "Outline: die %.3f x %.3f um (%.3f:1), utilization %.1f%%" [um [$di
 if {abs($ratio - 1.25) > 0.0125} {
     fail "die ratio $ratio is not 1.25:1"
 }
-if {$utilization < 53.0 || $utilization > 62.0} {
-    fail [format "utilization %.1f%% is outside 53%% to 62%% (54%% at the floorplan, plus repair)" $utilization]
+# The outline is sized at 54% with the synthesized netlist. The floorplan
+# stage then removes the synthesis buffers (a little over a point), and
+# placement repair adds buffers back.
+if {$utilization < 51.0 || $utilization > 62.0} {
+    fail [format "utilization %.1f%% is outside 51%% to 62%% (54%% at the outline, less the synthesis buffers, plus repair)" $utilization]
 }
 
 # Macro arrangement
