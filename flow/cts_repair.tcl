@@ -31,7 +31,11 @@ set cells_setup [llength [$block getInsts]]
 # The margin here is small, because global route repairs hold again on
 # better parasitics with a margin of its own.
 repair_timing -hold -hold_margin 5 -verbose
-detailed_placement
+
+# The AXI registers fill the gaps between the north banks, and hold buffers
+# there may find room only south of the 42 um macro row, beyond the placer's
+# default reach of 100 rows.
+detailed_placement -max_displacement {1000 300}
 optimize_mirroring
 check_placement -verbose
 set cells_hold [llength [$block getInsts]]

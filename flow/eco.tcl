@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
     }
     lappend touched $inst
 }
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -52,7 +52,9 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 set cells_before [llength [$block getInsts]]
 repair_design -verbose
 global_route -start_incremental
-detailed_placement
+# Wide reach, as after the tree: the AXI registers fill the gaps between the
+# north banks.
+detailed_placement -max_displacement {1000 300}
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_design.rpt
 
 # Setup is not repaired again here. Its misses lie at the unit gate enables
@@ -66,7 +68,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0 -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_timing.rpt
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 
