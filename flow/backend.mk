@@ -42,7 +42,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
-gds: $(BUILD)/6_final.gds
+gds: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 views: $(VIEWS)
 
 # Clock report of any stage: make clock-report CLOCK_STAGE=4_cts CLOCK_MODE=func
@@ -52,3 +52,11 @@ CLOCK_MODE ?= func
 clock-report:
 	CLOCK_REPORT_STAGE=$(CLOCK_STAGE) CLOCK_REPORT_MODE=$(CLOCK_MODE) $(OPENROAD) scripts/clock_report.tcl \
 	    2>&1 | tee $(BUILD)/logs/clock_report_$(CLOCK_STAGE)_$(CLOCK_MODE).log
+
+# Layout picture of the final GDS
+$(BUILD)/6_final_image.sig: $(BUILD)/6_final.gds FORCE
+	$(call signature,$@,$(BUILD)/6_final_gds.sig flow/final_image.py,$(TOOLS))
+
+$(BUILD)/6_final.png: $(BUILD)/6_final_image.sig
+	klayout -zz -r flow/final_image.py -rd gds_file=$(BUILD)/6_final.gds -rd out_file=$@ 2>&1 | tee $(BUILD)/logs/6_final_image.log
+	test -s $@
