@@ -45,17 +45,21 @@ if {$overflow} {
 }
 
 # Repair on routed parasitics
-# Buffers and resized cells are legalized, and only their nets are routed again.
+# Buffers and resized cells are legalized, and the whole design is routed
+# again. An incremental route after the legalization below ran for over 50
+# minutes in its maze stage without ending, where a full route takes about two.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set cells_before [llength [$block getInsts]]
 repair_design -verbose
-global_route -start_incremental
 # Wide reach, as after the tree: the AXI registers fill the gaps between the
 # north banks.
 detailed_placement -max_displacement {1000 300}
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_design.rpt
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $build_dir/reports/5_1_grt_congestion_design.rpt \
+    -allow_congestion
 
 # Setup is not repaired again here. Its misses lie at the unit gate enables
 # and on the reset fanout, which one pass after the tree did not move, and a
@@ -67,16 +71,18 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt
 # on extracted parasitics.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0 -verbose
-global_route -start_incremental
 detailed_placement -max_displacement {1000 300}
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_timing.rpt
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $build_dir/reports/5_1_grt_congestion_timing.rpt \
+    -allow_congestion
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 
 foreach report {5_1_grt_congestion_design.rpt 5_1_grt_congestion_timing.rpt} {
     set overflow [overflow_count $build_dir/reports/$report]
     if {$overflow} {
         write_db $build_dir/5_1_grt_congested.odb
-        error "incremental global route leaves $overflow overflowing edges, see reports/$report"
+        error "global route after repair leaves $overflow overflowing edges, see reports/$report"
     }
 }
 
