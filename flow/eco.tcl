@@ -118,7 +118,7 @@ foreach name $marked {
     }
 }
 destroy_wires [dict values $nets]
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
+global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
 puts "ECO nets to route: [dict size $nets]"
 
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
@@ -153,7 +153,7 @@ for {set attempt 1} {1} {incr attempt} {
     puts "Route attempt $attempt stopped on [llength $blocked] pins without access, their nets are routed again"
     global_route -start_incremental
     destroy_wires $blocked
-    global_route -end_incremental
+    global_route -end_incremental -critical_nets_percentage 0
 }
 
 if {![design_is_routed]} {

@@ -24,6 +24,7 @@ set_global_routing_layer_adjustment M5-M7 0.20
 file delete -force {*}[glob -nocomplain $build_dir/reports/5_1_grt_congestion*.rpt]
 pin_access
 global_route \
+    -critical_nets_percentage 0 \
     -congestion_iterations 50 \
     -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt \
     -allow_congestion \
@@ -46,8 +47,9 @@ if {$overflow} {
 
 # Repair on routed parasitics
 # Buffers and resized cells are legalized, and the whole design is routed
-# again. An incremental route after the legalization below ran for over 50
-# minutes in its maze stage without ending, where a full route takes about two.
+# again. Routing gives no preference to critical nets: once the parasitics
+# come from the routes, the maze stage asks the timer for slacks in every
+# pass, and an incremental route sat there for over 50 minutes.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
@@ -57,6 +59,7 @@ repair_design -verbose
 # north banks.
 detailed_placement -max_displacement {1000 300}
 global_route \
+    -critical_nets_percentage 0 \
     -congestion_iterations 50 \
     -congestion_report_file $build_dir/reports/5_1_grt_congestion_design.rpt \
     -allow_congestion
@@ -73,6 +76,7 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0 -verbose
 detailed_placement -max_displacement {1000 300}
 global_route \
+    -critical_nets_percentage 0 \
     -congestion_iterations 50 \
     -congestion_report_file $build_dir/reports/5_1_grt_congestion_timing.rpt \
     -allow_congestion
