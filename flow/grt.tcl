@@ -1,4 +1,4 @@
-# Global route, repair on routed parasitics and antenna check
+# Design-rule repair, global route and antenna check
 
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/scripts/clock_report.tcl
@@ -17,6 +17,20 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.20
+
+# Design rules
+# Slew and capacitance are repaired on placement parasitics, ahead of the one
+# global route. The scan stitching after the tree leaves long scan-out and
+# leaf-to-leaf wires unbuffered. A second global route after repair sat in
+# FastRoute's maze stage (over 50 minutes incremental, and a full one was
+# stopped after 7), so nothing is repaired between global and detailed route. Hold is
+# repaired after the tree and again in the ECO stage on extracted parasitics.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set cells_before [llength [$block getInsts]]
+repair_design -verbose
+detailed_placement -max_displacement {1000 300}
+set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 
 # Global route
 # Congestion is allowed here only so that the map is written, and the stage
@@ -43,51 +57,6 @@ set overflow [overflow_count $build_dir/reports/5_1_grt_congestion.rpt]
 if {$overflow} {
     write_db $build_dir/5_1_grt_congested.odb
     error "global route leaves $overflow overflowing edges, see reports/5_1_grt_congestion.rpt and 5_1_grt_congested.odb"
-}
-
-# Repair on routed parasitics
-# Buffers and resized cells are legalized, and the whole design is routed
-# again. Routing gives no preference to critical nets: once the parasitics
-# come from the routes, the maze stage asks the timer for slacks in every
-# pass, and an incremental route sat there for over 50 minutes.
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-set cells_before [llength [$block getInsts]]
-repair_design -verbose
-# Wide reach, as after the tree: the AXI registers fill the gaps between the
-# north banks.
-detailed_placement -max_displacement {1000 300}
-global_route \
-    -critical_nets_percentage 0 \
-    -congestion_iterations 50 \
-    -congestion_report_file $build_dir/reports/5_1_grt_congestion_design.rpt \
-    -allow_congestion
-
-# Setup is not repaired again here. Its misses lie at the unit gate enables
-# and on the reset fanout, which one pass after the tree did not move, and a
-# pass here costs about 25 minutes. A cap of -max_iterations stopped the
-# resizer with a failed assertion in its journal (dbJournal).
-# Hold is repaired to zero slack only. With a margin of 10 ps the resizer
-# added 1,700 buffers in 20 minutes while the worst endpoint (axi_rdata into
-# u_axi.rdata_q, -44 ps) did not move, and the ECO stage repairs hold again
-# on extracted parasitics.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0 -verbose
-detailed_placement -max_displacement {1000 300}
-global_route \
-    -critical_nets_percentage 0 \
-    -congestion_iterations 50 \
-    -congestion_report_file $build_dir/reports/5_1_grt_congestion_timing.rpt \
-    -allow_congestion
-set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
-
-foreach report {5_1_grt_congestion_design.rpt 5_1_grt_congestion_timing.rpt} {
-    set overflow [overflow_count $build_dir/reports/$report]
-    if {$overflow} {
-        write_db $build_dir/5_1_grt_congested.odb
-        error "global route after repair leaves $overflow overflowing edges, see reports/$report"
-    }
 }
 
 # Antennas
