@@ -64,8 +64,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-# Hold only. The setup misses that remain are the gate enables and the reset
-# fanout, which need changes to the RTL.
+# Design rules first (the scan-out and leaf-to-leaf scan wires of the tree
+# stage), then hold. The setup misses that remain are the gate enables and
+# the reset fanout, which need changes to the RTL.
+repair_design -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells may move. The rest are locked while the placer

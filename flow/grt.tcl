@@ -1,4 +1,4 @@
-# Design-rule repair, global route and antenna check
+# Global route and antenna check
 
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/scripts/clock_report.tcl
@@ -18,19 +18,11 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.20
 
-# Design rules
-# Slew and capacitance are repaired on placement parasitics, ahead of the one
-# global route. The scan stitching after the tree leaves long scan-out and
-# leaf-to-leaf wires unbuffered. A second global route after repair sat in
-# FastRoute's maze stage (over 50 minutes incremental, and a full one was
-# stopped after 7), so nothing is repaired between global and detailed route. Hold is
-# repaired after the tree and again in the ECO stage on extracted parasitics.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set cells_before [llength [$block getInsts]]
-repair_design -verbose
-detailed_placement -max_displacement {1000 300}
-set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
+# Nothing is repaired in this stage. Slew repair before the route left 573
+# overflows after 50 extra passes, where the tree's database routes clean,
+# and a second global route after any repair sat in FastRoute's maze stage
+# (over 50 minutes incremental, and a full one was stopped after 7). Hold
+# and design rules are repaired in the ECO stage on extracted parasitics.
 
 # Global route
 # Congestion is allowed here only so that the map is written, and the stage
@@ -38,7 +30,6 @@ set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 file delete -force {*}[glob -nocomplain $build_dir/reports/5_1_grt_congestion*.rpt]
 pin_access
 global_route \
-    -critical_nets_percentage 0 \
     -congestion_iterations 50 \
     -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt \
     -allow_congestion \
@@ -74,7 +65,6 @@ write_stage 5_1_grt
 
 # Reports
 utl::teeFileBegin $build_dir/reports/grt.rpt
-puts "Cells added by repair: $cells_added"
 report_stage_timing
 utl::teeFileEnd
 write_clock_report $build_dir/reports/5_1_grt_clock.rpt
