@@ -108,3 +108,23 @@ clock tree. A dash means that the stage was not reached.
      - 39,985 after the first pass
      - \-
      - ``backend_freeze.rst``
+   * - placement, frozen RTL without synthesis buffers, flow 4736aa0
+     - 4
+     - placement with timing repair
+     - -109.5
+     - -90.5
+     - -10.3
+     - \-
+     - \-
+     - 32,513
+     - ``full_pass.rst``
+   * - clock tree and global route, same database, flow af38546
+     - 4
+     - global route, no repair after the tree stage
+     - -432.9
+     - -248.4
+     - -28.5
+     - 0
+     - \-
+     - 33,887
+     - ``full_pass.rst``
