@@ -94,8 +94,9 @@ global_connect
 puts "ECO cells new or resized: [llength $touched]"
 
 # Reroute
-# The wires of every net on a new or resized cell, and of every net with a
-# marker, are taken out and routed again from fresh guides.
+# The wires of every net on a new or resized cell are taken out and routed
+# again from fresh guides. Nets with markers keep their wires, and the
+# router repairs them in its later passes.
 proc destroy_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -113,12 +114,6 @@ foreach inst $touched {
         }
     }
 }
-foreach name $marked {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set nets $name $net
-    }
-}
 destroy_wires [dict values $nets]
 global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
 puts "ECO nets to route: [dict size $nets]"
@@ -130,6 +125,7 @@ for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
+            -droute_end_iter 16 \
             -output_drc $build_dir/reports/5_3_eco_drc.rpt \
             -verbose 1
     } message]

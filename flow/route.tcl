@@ -11,10 +11,13 @@ if {![grt::have_routes]} {
 
 # Signals and clocks route on M2 to M7 (set_routing_layers in load_stage).
 # M8 and M9 carry only the power mesh.
-# The router stops after 16 passes, where the flat block's markers have
-# mostly settled. The ECO stage routes the nets of any that remain again.
+# One pass only. The router's memory grows with every worker that it runs,
+# whatever the instance count: 29.6 and 34.9 GB at 20% and 30% of the first
+# pass with 139,928 instances, against 30.2 and 35.4 GB with 151,448, and it
+# was killed at 49 GB in the second pass. The ECO stage goes on repairing the
+# markers in a session of its own.
 detailed_route \
-    -droute_end_iter 16 \
+    -droute_end_iter 1 \
     -output_drc $build_dir/reports/5_2_route_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1
