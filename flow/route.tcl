@@ -11,13 +11,14 @@ if {![grt::have_routes]} {
 
 # Signals and clocks route on M2 to M7 (set_routing_layers in load_stage).
 # M8 and M9 carry only the power mesh.
-# One pass only. The router's memory grows with every worker that it runs,
-# whatever the instance count: 29.6 and 34.9 GB at 20% and 30% of the first
-# pass with 139,928 instances, against 30.2 and 35.4 GB with 151,448, and it
-# was killed at 49 GB in the second pass. The ECO stage goes on repairing the
-# markers in a session of its own.
+# One pass only (-droute_end_iter counts from zero). The router's memory
+# grows with every worker that it runs, whatever the instance count: 29.6 and
+# 34.9 GB at 20% and 30% of the first pass with 139,928 instances, against
+# 30.2 and 35.4 GB with 151,448. The first pass peaks at 46.0 GB, and the
+# second is killed near 49 GB. The ECO stage goes on repairing the markers in
+# a session of its own.
 detailed_route \
-    -droute_end_iter 1 \
+    -droute_end_iter 0 \
     -output_drc $build_dir/reports/5_2_route_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1
