@@ -78,3 +78,26 @@ scan-out paths above, then -276.5 ps (``axi_rvalid`` into
 ``u_axi.rdata_q``) and -218.8 ps (``u_axi.wfifo_read_ptr`` into
 ``u_axi.wdata_q``). Fast-corner
 hold reads -28.5 ps, TNS -1.4 ns, for the ECO stage.
+
+Detailed route
+--------------
+
+The route stage ran with ``-droute_end_iter 1``. Its first pass took 38
+minutes at 8 threads and left 45,136 violations at a peak of 46.0 GB
+(``5_2_route.log``). Because the count starts at zero, the router went on
+into a second pass, held 46.6 GB at 10% of it with no memory left on the
+machine, and was stopped by hand. Memory during the first pass was 29.6 and
+34.9 GB at 20% and 30%, against 30.2 and 35.4 GB in the run with 151,448
+instances, so fewer instances did not lower it. The route stage now stops
+after the first pass (``-droute_end_iter 0``) and the ECO stage continues in
+a session of its own. Whether that session fits is not known yet.
+
+=============================== =============== ===============
+First pass of detailed route    151,448 inst.   139,928 inst.
+=============================== =============== ===============
+Memory at 10% / 20% / 30%       18.7 / 30.2 /   \- / 29.6 /
+                                35.4 GB         34.9 GB
+Peak                            46.4 GB         46.0 GB
+Violations after the pass       39,985          45,136
+Time                            35.5 min        38.1 min
+=============================== =============== ===============

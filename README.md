@@ -17,13 +17,16 @@ described in `runs/place_freeze.rst`.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the reference model,
-the ring protocol models and the flow through placement with timing repair are
-in place. The clock tree, routing and GDS stages run from `make`. The frozen
-RTL has been taken through the clock tree and global route with no overflow
-but with setup at -216.9 ps (`runs/backend_freeze.rst`). Its detailed route
-ran out of this machine's 47 GB of memory after the first pass (39,985
-violations), so no routed database, GDS or complete sign-off run has been
-recorded yet.
+the ring protocol models and the flow through global route are in place, and
+the detailed route, ECO, final and GDS stages run from `make`. No routed
+database, GDS or complete sign-off run has been recorded yet. The flat
+detailed route needs more than this machine's 47 GB in one session: its
+first pass peaks at 46 GB and the second was stopped at 46.6 GB. Removing
+the synthesis buffers and restitching scan by clock leaf took the instances
+from 151,448 to 139,928 but did not lower the router's memory
+(`runs/full_pass.rst`). The route stage therefore stops after the first
+pass and the ECO stage repairs the markers in a session of its own; that
+split route had not finished at this landing.
 
 **RTL freeze: commit 8d7d315.** Later changes to `rtl/` need a reason tied to
 a failed check. At freeze the floorplan stage gives a core of 271.728 x
@@ -38,14 +41,14 @@ a failed check. At freeze the floorplan stage gives a core of 271.728 x
 | Mutants caught | 85% of 30, 70% of 20 | pass, 6 survivors listed below | `signoff --only mutants`, commit 8d7d315 |
 | Drain access, every bank | at most 5 cycles | 4 cycles (RTL), 4 register stages (synthesized netlist) | `tests/drain_latency/run.sh`, commit 8d7d315 |
 | Synthesized cells | at most 144,000 | 122,346 | `runs/place_freeze.rst` |
-| Utilization at the outline | 54% | 53.6% at the floorplan | `runs/place_freeze.rst` |
+| Utilization at the outline | 54% | 54.10% (synthesized netlist with scan flops, taps and macros in the floorplan's core) | `scripts/check_utilization.tcl` on 8d7d315 |
 | Setup at the slow corner after placement | about -50 ps at this stage | -56.3 ps, TNS -10.3 ns (ideal clocks) | `runs/place_freeze.rst` |
 | Hold at the fast corner after placement | no negative slack | -9.6 ps at the SRAM inputs (ideal clocks) | `runs/place_freeze.rst` |
 | Scan shift through every chain | all 16 | 16 of 16 (placement of the frozen RTL) | `scripts/scan_shift/run.sh` on `3_place.odb` of 8d7d315 |
-| Reset from a random start | clean idle | pass from all ones and three seeds (synthesized netlist of c3ca793) | `scripts/gate_reset/run.sh` |
+| Reset from a random start | clean idle | pass from all ones and three seeds (synthesized netlist of 8d7d315) | `scripts/gate_reset/run.sh` |
 | Idle ratio | at most 15% | 7.38% (placement of the frozen RTL, no clock tree) | `scripts/idle_power/run.sh` on `3_place.odb` of 8d7d315 |
-| Setup at the slow corner after global route | no negative slack | -216.9 ps, TNS -129.7 ns | `runs/backend_freeze.rst` |
-| Clock tree, clk at the slow corner | port registers near the mean | 594.6 ps insertion, 180.6 ps skew, ports within 75.5 ps of the mean | `runs/backend_freeze.rst` |
+| Setup at the slow corner after global route | no negative slack | -432.9 ps, TNS -248.4 ns (scan-out paths left unbuffered until the ECO) | `runs/full_pass.rst` |
+| Clock tree, clk at the slow corner | port registers near the mean | 628.7 ps insertion, 102.8 ps skew, ports within 49.2 ps of the mean (global route) | `runs/full_pass.rst` |
 | SLVT share, static IR, DRC, LVS | see the specification | not measured yet | |
 
 The worst setup paths after placement run from the `axi_wready` input to the
@@ -56,8 +59,7 @@ quiesce and the ingress ready reset value (no effect at the ports that the
 specification constrains).
 
 Every open item stands in `signoff/pending` with its figure or reason.
-CI passes in about 21 minutes on a fresh clone (commit b283320,
-`runs/ci_quick_place.rst`); it places without the timing-driven passes,
+CI passes in about 15 minutes on a fresh clone (commit 11e6b7c); it places without the timing-driven passes,
 which the release build keeps.
 
 ## Layout of the repository
