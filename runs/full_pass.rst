@@ -92,12 +92,23 @@ instances, so fewer instances did not lower it. The route stage now stops
 after the first pass (``-droute_end_iter 0``) and the ECO stage continues in
 a session of its own. Whether that session fits is not known yet.
 
-=============================== =============== ===============
-First pass of detailed route    151,448 inst.   139,928 inst.
-=============================== =============== ===============
-Memory at 10% / 20% / 30%       18.7 / 30.2 /   \- / 29.6 /
-                                35.4 GB         34.9 GB
-Peak                            46.4 GB         46.0 GB
-Violations after the pass       39,985          45,136
-Time                            35.5 min        38.1 min
-=============================== =============== ===============
+The route stage then ran again with ``-droute_end_iter 0`` and wrote
+``5_2_route.odb``, the block's first routed database, after 34.9 minutes at
+a peak of 46.6 GB. The ECO session started from it at this record's last
+update.
+
+=============================== ================ ================ ================
+First pass of detailed route    151,448 inst.     139,928 inst.     139,928 inst.
+                                (backend_freeze)  (end_iter 1)      (end_iter 0)
+=============================== ================ ================ ================
+Memory at 10% / 20% / 30%       18.7 / 30.2 /     \- / 29.6 /       19.2 / 29.9 /
+                                35.4 GB           34.9 GB           34.8 GB
+Peak                            46.4 GB           46.0 GB           46.6 GB
+Violations after the pass       39,985            45,136            45,136
+Time                            35.5 min          38.1 min          34.9 min
+Wire / vias                     1.30 m / 1.57 M   \-                1.37 m / 1.59 M
+=============================== ================ ================ ================
+
+Most of the violations after the first pass are on M2 (12,361 end-of-line
+keep-out, 6,914 recheck, 2,632 shorts) and M3 (4,958 recheck, 2,761
+spacing).

@@ -128,3 +128,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 33,887
      - ``full_pass.rst``
+   * - detailed route, first pass only, flow 0420875
+     - 4
+     - detailed route, first pass (5_2_route.odb written)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 45,136 after the first pass
+     - 33,887
+     - ``full_pass.rst``
