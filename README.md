@@ -25,8 +25,9 @@ first pass peaks at 46 GB and the second was stopped at 46.6 GB. Removing
 the synthesis buffers and restitching scan by clock leaf took the instances
 from 151,448 to 139,928 but did not lower the router's memory
 (`runs/full_pass.rst`). The route stage therefore stops after the first
-pass and the ECO stage repairs the markers in a session of its own; that
-split route had not finished at this landing.
+pass, which wrote the first routed database (45,136 router violations), and
+the ECO stage repairs the markers in a session of its own. That ECO had not
+finished at this landing.
 
 **RTL freeze: commit 8d7d315.** Later changes to `rtl/` need a reason tied to
 a failed check. At freeze the floorplan stage gives a core of 271.728 x
