@@ -112,3 +112,19 @@ Wire / vias                     1.30 m / 1.57 M   \-                1.37 m / 1.5
 Most of the violations after the first pass are on M2 (12,361 end-of-line
 keep-out, 6,914 recheck, 2,632 shorts) and M3 (4,958 recheck, 2,761
 spacing).
+
+ECO session
+-----------
+
+The ECO stage started from ``5_2_route.odb`` with setup at -413.7 ps (slow)
+and hold at -34.6 ps (fast) on extracted parasitics, and 14,417 nets with
+router markers. Design-rule and hold repair changed 1,232 cells, and 2,235
+nets lost their wires. The router's first pass then held 33.3 GB at 10%,
+although only those nets were to be routed, stopped with seven pins
+without an access point (``DRT-1231``, D and SI pins of flops beside
+repaired cells), and the kernel killed the session at 49 GB
+(``5_3_eco.log``, ``dmesg``). So the router's memory follows the workers
+that it visits and the wires already in them, not the number of nets to
+route, and a second session does not help. What is left is routing the
+block in regions, each session with the others' wires fixed, or a machine
+with more memory. Neither was tried.

@@ -26,8 +26,8 @@ the synthesis buffers and restitching scan by clock leaf took the instances
 from 151,448 to 139,928 but did not lower the router's memory
 (`runs/full_pass.rst`). The route stage therefore stops after the first
 pass, which wrote the first routed database (45,136 router violations), and
-the ECO stage repairs the markers in a session of its own. That ECO had not
-finished at this landing.
+the ECO stage repairs the markers in a session of its own. That session was
+killed out of memory too (49 GB), although it had only 2,235 nets to route.
 
 **RTL freeze: commit 8d7d315.** Later changes to `rtl/` need a reason tied to
 a failed check. At freeze the floorplan stage gives a core of 271.728 x
