@@ -118,6 +118,10 @@ destroy_wires [dict values $nets]
 global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
 puts "ECO nets to route: [dict size $nets]"
 
+# The router runs eleven passes (-droute_end_iter counts from zero). Its first
+# pass covers the whole block again; the later ones only the regions with
+# markers. Each pass on this block takes half an hour or more, so the count
+# is a budget, not convergence: sign-off counts what remains.
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
 # touch, whose old wires leave the pin no access point. Those nets lose their
 # wires too, and the route is run again.
@@ -125,7 +129,7 @@ for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
-            -droute_end_iter 16 \
+            -droute_end_iter 10 \
             -output_drc $build_dir/reports/5_3_eco_drc.rpt \
             -verbose 1
     } message]
