@@ -18,6 +18,30 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $build_dir/reports/final_$net.rpt
 }
 
+# Nets that carry a port's name without being that port's net
+# Buffering at the ports and the scan restitch move a port to a new net and
+# leave the old net with the port's name. In the Verilog netlist that name
+# then means the port itself, which shorts the two nets: on the routed
+# database of the frozen RTL, scan_out[12] joined two scan chains, and
+# axi_rready and axi_wstrb[2] each joined an inner net to a port. Such nets
+# get a name of their own.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq $net} {
+        continue
+    }
+    set suffix 0
+    while {[$block findNet "${name}_inner$suffix"] ne "NULL"} {
+        incr suffix
+    }
+    $net rename "${name}_inner$suffix"
+    puts "Net $name is not the port's net: renamed ${name}_inner$suffix"
+    incr renamed
+}
+puts "Nets renamed off port names: $renamed"
+
 # Physical-only masters stay out of the netlist
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
