@@ -118,10 +118,10 @@ destroy_wires [dict values $nets]
 global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
 puts "ECO nets to route: [dict size $nets]"
 
-# The router runs eleven passes (-droute_end_iter counts from zero). Its first
-# pass covers the whole block again; the later ones only the regions with
-# markers. Each pass on this block takes half an hour or more, so the count
-# is a budget, not convergence: sign-off counts what remains.
+# The router runs one pass (-droute_end_iter counts from zero). With the
+# routed wires in place its first pass still covers the whole block: 40
+# minutes at 8 threads and about 58 GB with swap, and the second pass was
+# on course for twice that. The markers that remain are left to sign-off.
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
 # touch, whose old wires leave the pin no access point. Those nets lose their
 # wires too, and the route is run again.
@@ -129,7 +129,7 @@ for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
-            -droute_end_iter 10 \
+            -droute_end_iter 0 \
             -output_drc $build_dir/reports/5_3_eco_drc.rpt \
             -verbose 1
     } message]
