@@ -37,3 +37,66 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Ports that the interface leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+         "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]",
+         "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "ring addresses are 32-byte aligned and bursts are at most 16 beats (Interface specification, AXI4 manager)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "axi_bid", "axi_rid", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "PADDR bits 1:0 are ignored, one ID is used in each direction so BID and RID are not checked, and only bit 1 of a response marks an error (Interface specification, AXI4 manager and APB)"
+
+# Clock-domain crossings
+# APB requests reach the core register file through a four-phase handshake.
+# The request and the acknowledge each pass a two-flop synchronizer, and the
+# request fields and the response are held while the other side samples them.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["prst_n"]
+to = ["u_prst_sync.stage1", "u_prst_core_sync.stage1"]
+modes = ["func"]
+reason = "APB reset, released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req"]
+to = ["u_apb.u_regs.u_req_sync.stage1"]
+gated_by = ["u_reset_ctrl.core_rst_q"]
+reason = "APB request level into the core, cleared by the core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_regs.ack", "u_apb.u_regs.irq_level", "u_reset_ctrl.core_rst_q"]
+reason = "acknowledge, interrupt level and core reset state into the APB clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_strb", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "request fields held from the rise of the request until the acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_regs.resp_rdata", "u_apb.u_regs.resp_error"]
+reason = "response held with the acknowledge until the next request"
+
+# Shift mode bypasses the reset synchronizers (scan_mode), so the raw resets
+# and the reset-gated request path reach the registers directly. Scan shifts
+# with both resets held inactive and makes no APB transfer.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "prst_n", "u_apb.req_addr", "u_apb.req_strb", "u_apb.req_wdata", "u_apb.req_write"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers; shift holds the resets inactive and makes no APB transfer"
