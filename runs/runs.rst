@@ -138,3 +138,13 @@ clock tree. A dash means that the stage was not reached.
      - 45,136 after the first pass
      - 33,887
      - ``full_pass.rst``
+   * - ECO (one pass), final, GDS and sign-off, flow e2871f8
+     - 4
+     - GDS, complete sign-off run of both modes
+     - -396.7
+     - -236.8
+     - -78.1
+     - 0
+     - 47,185 router markers
+     - 61,415 (die)
+     - ``first_signoff.rst``

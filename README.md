@@ -9,51 +9,61 @@ a meshlet by tag through four landing banks and four unpack lanes, and frees it
 when done. APB on its own clock configures the ring. The block targets ASAP7
 at 1.0 GHz, flat, with 22 SRAM macros.
 
-![Placed layout](runs/place.png)
+![Final layout](runs/final.png)
 
-The picture is the placed design of the frozen RTL (after timing repair),
-described in `runs/place_freeze.rst`.
+The picture is the final layout of commit 8d7d315, described in
+`runs/first_signoff.rst`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference model,
-the ring protocol models and the flow through global route are in place, and
-the detailed route, ECO, final and GDS stages run from `make`. No routed
-database, GDS or complete sign-off run has been recorded yet. The flat
-detailed route needs more than this machine's 47 GB in one session: its
-first pass peaks at 46 GB and the second was stopped at 46.6 GB. Removing
-the synthesis buffers and restitching scan by clock leaf took the instances
-from 151,448 to 139,928 but did not lower the router's memory
-(`runs/full_pass.rst`). The route stage therefore stops after the first
-pass, which wrote the first routed database (45,136 router violations), and
-the ECO stage repairs the markers in a session of its own. That session was
-killed out of memory too (49 GB), although it had only 2,235 nets to route.
+The design is **not signed off**. The whole flow runs from `make`, and the
+frozen RTL (commit 8d7d315) has reached a final database and GDS, with one
+complete sign-off run of both modes (`runs/first_signoff.rst`,
+`runs/signoff.csv`). That layout is far from clean. The router ran one pass
+in the route stage and one in the ECO, and left 47,185 markers, so drc,
+lvs (shorts) and routing fail. Setup misses by 396.7 ps at the slow corner,
+and the clock-pin slew and port-register spread are over their limits.
+Further router passes take 40 to 80 minutes each on this machine, so a clean
+route needs a session of its own.
 
-**RTL freeze: commit 8d7d315.** Later changes to `rtl/` need a reason tied to
-a failed check. At freeze the floorplan stage gives a core of 271.728 x
-218.160 um (59,280.2 um2, 53.6% utilization) in a die of 276.048 x 222.480 um
-(61,415.2 um2).
+The RTL and tree-stage changes that these runs call for are committed after
+the recorded run and have not been through the back end yet: a registered
+pick in the staging crossbar, a one-hot W FIFO read, R data captured every
+cycle, and design-rule repair after the scan restitch. At placement the new
+RTL reads -68.0 ps, TNS -31.0 ns, against -109.5 ps and -90.5 ns.
+
+**RTL freeze: commit cbf41bd** (the timing changes above). Later changes to `rtl/` need a reason tied to a failed check. At
+freeze the floorplan stage gives a core of 273.024 x 218.160 um
+(59,562.9 um2, 53.8% utilization) in a die of 277.344 x 222.480 um
+(61,703.5 um2). The recorded final database is of the earlier freeze,
+commit 8d7d315 (core 271.728 x 218.160 um, die 276.048 x 222.480 um).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 | `signoff --only bench`, commit 8d7d315 |
-| Bench runs passing | all | 11 of 11 (15 of 15 items) | `signoff --only bench`, commit 8d7d315 |
-| Line and branch coverage | 90% and 90% | pass (3 of 3 items) | `signoff --only coverage`, commit 8d7d315; in CI |
-| Mutants caught | 85% of 30, 70% of 20 | pass, 6 survivors listed below | `signoff --only mutants`, commit 8d7d315 |
-| Drain access, every bank | at most 5 cycles | 4 cycles (RTL), 4 register stages (synthesized netlist) | `tests/drain_latency/run.sh`, commit 8d7d315 |
-| Synthesized cells | at most 144,000 | 122,346 | `runs/place_freeze.rst` |
-| Utilization at the outline | 54% | 54.10% (synthesized netlist with scan flops, taps and macros in the floorplan's core) | `scripts/check_utilization.tcl` on 8d7d315 |
-| Setup at the slow corner after placement | about -50 ps at this stage | -56.3 ps, TNS -10.3 ns (ideal clocks) | `runs/place_freeze.rst` |
-| Hold at the fast corner after placement | no negative slack | -9.6 ps at the SRAM inputs (ideal clocks) | `runs/place_freeze.rst` |
-| Scan shift through every chain | all 16 | 16 of 16 (placement of the frozen RTL) | `scripts/scan_shift/run.sh` on `3_place.odb` of 8d7d315 |
+| Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 | `signoff --only bench`, commits 8d7d315 and cbf41bd |
+| Bench runs passing | all | 11 of 11 (15 of 15 items) | full sign-off run of 8d7d315; `--only bench` on cbf41bd |
+| Line and branch coverage | 90% and 90% | 99.33% and 98.47% (cbf41bd) | `signoff --only coverage`; in CI |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 6 survivors listed below | full sign-off run of 8d7d315; `--only mutants` on cbf41bd |
+| Drain access, every bank | at most 5 cycles | 4 register stages on the final netlist of 8d7d315 | `tests/drain_latency/run.sh` |
+| Synthesized cells | at most 144,000 | 121,928 (cbf41bd), 122,346 (8d7d315) | `synth_stat.txt` |
+| Utilization at the outline | 54% | 54.10% (8d7d315) | `scripts/check_utilization.tcl` |
+| Setup, slow corner | no negative slack | -396.7 ps, 3,092 endpoints (final of 8d7d315) | `runs/first_signoff.rst` |
+| Hold, every corner | no negative slack | -32.8 ps in func, -78.1 ps in shift (final of 8d7d315) | `runs/first_signoff.rst` |
+| Scan shift through every chain | all 16 | 16 of 16 (final netlist of 8d7d315) | `scripts/scan_shift/run.sh` |
 | Reset from a random start | clean idle | pass from all ones and three seeds (synthesized netlist of 8d7d315) | `scripts/gate_reset/run.sh` |
-| Idle ratio | at most 15% | 7.38% (placement of the frozen RTL, no clock tree) | `scripts/idle_power/run.sh` on `3_place.odb` of 8d7d315 |
-| Setup at the slow corner after global route | no negative slack | -432.9 ps, TNS -248.4 ns (scan-out paths left unbuffered until the ECO) | `runs/full_pass.rst` |
-| Clock tree, clk at the slow corner | port registers near the mean | 628.7 ps insertion, 102.8 ps skew, ports within 49.2 ps of the mean (global route) | `runs/full_pass.rst` |
-| SLVT share, static IR, DRC, LVS | see the specification | not measured yet | |
+| Idle ratio | at most 15% | 9.52% (final of 8d7d315) | `scripts/idle_power/run.sh` |
+| SLVT share | at most 25% | 0% (final netlist of 8d7d315) | `scripts/check_slvt.tcl` |
+| Power, func workload | | 85.8 mW including 25.2 mW of macro estimates (pre-ECO routed database) | sign-off power check |
+| Static IR drop | 3% | VDD 3.33%, VSS within (final of 8d7d315) | `runs/first_signoff.rst` |
+| Clock-pin slew, typical | 60 ps | 196.4 ps (final of 8d7d315) | `runs/first_signoff.rst` |
+| Port registers from their mean | 50 ps | 60.0 to 66.8 ps (final of 8d7d315) | `runs/first_signoff.rst` |
+| DRC, LVS, router markers | none | 20 rules broken, 2,386 shorts, 47,185 markers (final of 8d7d315) | `runs/first_signoff.rst` |
 
-The worst setup paths after placement run from the `axi_wready` input to the
-256 W data flops (`runs/place_freeze.rst`). Mutant survivors: the refetch
+On the final database of 8d7d315 the worst setup paths run from the
+`axi_rvalid` input into `u_axi.rdata_q`, then into the staging bank data
+registers and the W data register. The changes of cbf41bd take those
+paths apart, and the `axi_wready` input still reaches all 256 W data flops.
+Mutant survivors: the refetch
 `take_pointer` (no stimulus found that reaches it), three clock-gate enables
 stuck open (no effect at the ports, only on power), the W pop during a
 quiesce and the ingress ready reset value (no effect at the ports that the
@@ -84,7 +94,14 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys, Verilator, Icarus Verilog, KLayout, the ASAP7 kit with its fakeram
 macros, and the `signoff` command, which is the project's sign-off. Only a
 SIGNOFF PASS from `signoff run signoff/pontoise_asp.toml` is signed off.
-`make model` also needs rumur from Debian. The scripts under `scripts/` and
+`make model` also needs rumur from Debian.
+
+The detailed router holds the wiring of a whole batch of route windows until
+the batch ends, so its memory grows with the block's area and not with the
+number of threads or of nets still to route. On this block its first pass
+peaks at 46.6 GB and the ECO session goes higher. The route and ECO stages
+therefore need about 64 GB of memory, or swap on a machine with 48 GB (a
+40 GB swap file served for the recorded run). The scripts under `scripts/` and
 `tests/` check what the sign-off command does not measure: drain latency,
 scan shift, idle power, utilization, the SLVT share and the four-state reset
 behaviour.
