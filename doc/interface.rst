@@ -143,8 +143,10 @@ the sixteenth attribute as the last attribute even without
 
 The first vector of a meshlet waits at ingress until the ring is enabled and
 its tag is IDLE (see Tags). Once admitted, a meshlet flows at one vector per
-cycle unless the staging store is full. Meshlets whose tags are IDLE follow
-each other without a bubble.
+cycle at 2:1 compression or better, unless the staging store is full. Each
+pack lane writes at most one word every other cycle, so nearly
+incompressible data can hold ingress back slightly. Meshlets whose tags are
+IDLE follow each other without a bubble.
 
 Spill format
 ------------

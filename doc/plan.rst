@@ -99,12 +99,15 @@ sixteen in sixteen banks, and the eight lanes at the same word index in
 eight different banks. For example, lane 5 word 9 goes to quad 2, bank 0 of
 that quad (global bank 8), row 160.
 
-Each bank takes one access per cycle. The arbiter gives a bank to the drain
-first and then to the lanes by rotating priority. A lane whose word loses
-keeps it at the head of its FIFO. A lane closes a section only once the
-write of its last word has been granted, so the drain never reads a word
-before it is written. A lane stalls when it holds 512 words, and words are
-released when the B responses of their section have returned.
+Each bank takes one access per cycle. Each bank picks its lane writer a
+cycle ahead by rotating priority among the lanes that were not picked in the
+cycle before, from registered state only, so a lane writes at most every
+other cycle. A drain read takes the bank first and blocks the picked write,
+and a lane whose word loses keeps it at the head of its FIFO. A lane closes
+a section only once the write of its last word has been granted, so the
+drain never reads a word before it is written. A lane stalls when it holds
+512 words, and words are released when the B responses of their section
+have returned.
 
 At 2:1 compression the lanes write 128 bits per cycle, two words, and the
 drain reads up to four words per cycle, so the store drains twice as fast as

@@ -91,8 +91,10 @@ module asp_axi (
     wire [255:0] gather;
     reg          gather_full;
     wire [8*256-1:0] wfifo_bus;
+    wire [255:0] wfifo_head;
     reg  [3:0]   wfifo_write_ptr;
     reg  [3:0]   wfifo_read_ptr;
+    reg  [4*8-1:0] wfifo_select;
     reg          credit_q;
     reg  [43:0]  awq [0:1];
     reg  [1:0]   awq_count;
@@ -115,11 +117,14 @@ module asp_axi (
     wire [3:0]   wlen_head  = wlen_fifo[wlen_read_ptr];
     wire         w_owed     = (wlen_count != 5'd0);
     wire         w_free     = ~wvalid_q | axi_wready;
-    wire         w_load     = w_free & w_owed & (quiesce | (wfifo_used != 4'd0));
+    wire         w_beat     = w_owed & (quiesce | (wfifo_used != 4'd0));
+    wire         w_load     = w_free & w_beat;
     wire         w_pop      = w_load & ~quiesce;
     wire         w_end      = (wbeat == wlen_head);
-    wire         aw_load    = ~awvalid_q & (awq_count != 2'd0) & ~quiesce & ~wlen_count[4];
-    wire         ar_load    = ~arvalid_q & (arq_count != 2'd0) & ~quiesce;
+    wire         aw_free    = ~awvalid_q & (awq_count != 2'd0);
+    wire         aw_load    = aw_free & ~quiesce & ~wlen_count[4];
+    wire         ar_free    = ~arvalid_q & (arq_count != 2'd0);
+    wire         ar_load    = ar_free & ~quiesce;
     wire         aw_push    = aw_valid & ~awq_count[1];
     wire         ar_push    = ar_valid & ~arq_count[1];
     wire [43:0]  awq_head   = awq[awq_read_ptr];
@@ -197,15 +202,21 @@ module asp_axi (
     end
 
     // The read side follows axi_wready, so it sits on the free clock with the
-    // port registers.
+    // port registers. Each 64-bit word of the head has its own one-hot copy of
+    // the read pointer, so no select bit drives more than 64 multiplexer legs.
     always @(posedge clk) begin
         if (rst) begin
             wfifo_read_ptr <= 4'd0;
+            wfifo_select   <= {4{8'd1}};
             credit_q       <= 1'b0;
         end else begin
             credit_q <= w_pop;
             if (w_pop) begin
                 wfifo_read_ptr <= wfifo_read_ptr + 4'd1;
+                wfifo_select   <= {wfifo_select[30:24], wfifo_select[31],
+                                   wfifo_select[22:16], wfifo_select[23],
+                                   wfifo_select[14:8], wfifo_select[15],
+                                   wfifo_select[6:0], wfifo_select[7]};
             end
         end
     end
@@ -230,6 +241,23 @@ module asp_axi (
             end
 
             assign wfifo_bus[256 * i +: 256] = data;
+        end
+    endgenerate
+
+    // FIFO head
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : head
+            reg [63:0] data;
+            integer    e;
+
+            always @* begin
+                data = 64'd0;
+                for (e = 0; e < 8; e = e + 1) begin
+                    data = data | ({64{wfifo_select[8 * i + e]}} & wfifo_bus[256 * e + 64 * i +: 64]);
+                end
+            end
+
+            assign wfifo_head[64 * i +: 64] = data;
         end
     endgenerate
 
@@ -284,13 +312,17 @@ module asp_axi (
         end
     end
 
+    // axi_wready only picks between two sums made from flops
+    wire [4:0] wlen_count_kept = wlen_count + {4'd0, aw_load};
+    wire [4:0] wlen_count_ended = wlen_count_kept - 5'd1;
+
     always @(posedge clk) begin
         if (rst) begin
             wlen_count    <= 5'd0;
             wlen_read_ptr <= 4'd0;
             wbeat         <= 4'd0;
         end else begin
-            wlen_count <= wlen_count + {4'd0, aw_load} - {4'd0, w_load & w_end};
+            wlen_count <= (w_load & w_end) ? wlen_count_ended : wlen_count_kept;
             if (w_load) begin
                 if (w_end) begin
                     wlen_read_ptr <= wlen_read_ptr + 4'd1;
@@ -302,8 +334,11 @@ module asp_axi (
         end
     end
 
+    // The free slot at the write pointer takes the length of the queue head
+    // whenever the AW register is free, and aw_load only moves the pointer.
+    // This keeps the quiesce term off the 64 slot flops.
     always @(posedge interior_clk) begin
-        if (aw_load) begin
+        if (aw_free & ~wlen_count[4]) begin
             wlen_fifo[wlen_write_ptr] <= awq_head[43:40];
         end
     end
@@ -326,23 +361,30 @@ module asp_axi (
 
     // AW port. A new AW loads only into an empty register, so awready and
     // arready reach nothing but their valid flop; bursts come at most every
-    // other cycle anyway.
+    // other cycle anyway. The payload follows the queue head while the
+    // register is empty, which keeps the quiesce term on the valid flop alone.
     always @(posedge clk) begin
         if (rst) begin
             awvalid_q <= 1'b0;
-            awid_q    <= 4'd0;
-            awlen_q   <= 8'd0;
         end else if (aw_load) begin
             awvalid_q <= 1'b1;
-            awid_q    <= cfg_awid;
-            awlen_q   <= {4'd0, awq_head[43:40]};
         end else if (axi_awready) begin
             awvalid_q <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (aw_load) begin
+        if (rst) begin
+            awid_q  <= 4'd0;
+            awlen_q <= 8'd0;
+        end else if (aw_free) begin
+            awid_q  <= cfg_awid;
+            awlen_q <= {4'd0, awq_head[43:40]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (aw_free) begin
             awaddr_q <= awq_head[39:0];
         end
     end
@@ -363,12 +405,12 @@ module asp_axi (
     end
 
     // The W data register stays on the free clock with the other port
-    // registers, so it loads through multiplexers.
-    wire [255:0] wdata_next = quiesce ? 256'd0 : wfifo_bus[256 * wfifo_read_ptr[2:0] +: 256];
-
+    // registers, so it loads through multiplexers. It follows the FIFO head
+    // whenever it is free, so axi_wready is the only late term on its enable.
+    // Quiesce beats carry the head word under zero strobes.
     always @(posedge clk) begin
-        if (w_load) begin
-            wdata_q <= wdata_next;
+        if (w_free) begin
+            wdata_q <= wfifo_head;
         end
     end
 
@@ -376,19 +418,25 @@ module asp_axi (
     always @(posedge clk) begin
         if (rst) begin
             arvalid_q <= 1'b0;
-            arid_q    <= 4'd0;
-            arlen_q   <= 8'd0;
         end else if (ar_load) begin
             arvalid_q <= 1'b1;
-            arid_q    <= cfg_arid;
-            arlen_q   <= {4'd0, arq_head[43:40]};
         end else if (axi_arready) begin
             arvalid_q <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (ar_load) begin
+        if (rst) begin
+            arid_q  <= 4'd0;
+            arlen_q <= 8'd0;
+        end else if (ar_free) begin
+            arid_q  <= cfg_arid;
+            arlen_q <= {4'd0, arq_head[43:40]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ar_free) begin
             araddr_q <= arq_head[39:0];
         end
     end
@@ -414,10 +462,10 @@ module asp_axi (
         end
     end
 
+    // R data is captured in every cycle, so axi_rvalid drives no enable.
+    // Only a beat that rvalid_q marks is used.
     always @(posedge clk) begin
-        if (axi_rvalid) begin
-            rdata_q <= axi_rdata;
-        end
+        rdata_q <= axi_rdata;
     end
 
     assign axi_awvalid = awvalid_q;

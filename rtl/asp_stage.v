@@ -1,9 +1,10 @@
 // Staging store: eight pack lanes write their words into sixteen SRAM banks,
 // and the commit sequencer reads them back four words a cycle, one per quad.
-// In each cycle a drain read takes its bank, and the lanes whose next word maps
-// to one of the other banks compete for it by a priority that rotates every cycle.
-// Grants are combinational, the bank request is registered in the bank cluster,
-// and the word read from each quad is registered 3 cycles after its request.
+// Each bank picks its next writer a cycle ahead by a priority that rotates
+// every cycle, and registers the pick while the stage takes a copy of the
+// lane's word, so the write crossbar selects between flops. A drain read on the
+// picked bank blocks the write, and the word read from each quad is registered
+// 3 cycles after its request.
 module asp_stage (
     input              clk,
     input              rst,
@@ -28,15 +29,15 @@ module asp_stage (
     reg  stage_awake;
 
     // Lane state
-    wire [7:0]       lane_request;
-    wire [7:0]       lane_won;
+    wire [7:0]       lane_eligible;
     wire [7:0]       lane_read_blocked;
     wire [8*16-1:0]  lane_target;
     wire [8*8-1:0]   lane_row;
+    wire [8*64-1:0]  lane_word;
 
     // Bank requests
     wire [15:0]      read_hit;
-    wire [16*8-1:0]  bank_write_select;
+    wire [16*8-1:0]  bank_pick;
     wire [15:0]      bank_request;
     wire [15:0]      bank_write;
     wire [15:0]      bank_ce;
@@ -77,38 +78,82 @@ module asp_stage (
         end
     endgenerate
 
-    // Lane pointers, held counts and target of the head word
+    // Lane targets, held counts and picks
     generate
         for (k = 0; k < 8; k = k + 1) begin : lane
+            localparam [1:0] SECOND_QUAD = k[1:0] + 2'd1;
             localparam [3:0] FIRST_BANK = {k[1:0], k[2], 1'b0};
-            wire [8:0]  next_word;
-            wire [1:0]  next_quad;
-            wire [1:0]  next_bank;
-            wire [7:0]  next_row;
+            localparam [3:0] SECOND_BANK = {SECOND_QUAD, k[2], 1'b0};
+            wire [8:0]  following_word;
+            wire [1:0]  following_quad;
+            wire [1:0]  following_bank;
+            wire [7:0]  following_row;
             wire [9:0]  released;
             wire [9:0]  held_next;
             wire        limit_near;
-            reg  [8:0]  write_pointer;
+            wire [15:0] lane_pick;
+            wire        word_clk;
+            reg  [63:0] word;
+            reg  [8:0]  next_word;
+            reg  [15:0] next_target;
+            reg  [7:0]  next_row;
             reg  [9:0]  held_count;
             reg         grant_q;
             reg         at_limit;
+            reg         picked;
             reg  [15:0] target;
             reg  [7:0]  target_row;
 
-            assign lane_request[k] = wr_valid[k] & ~at_limit;
+            // A lane is granted only in the cycle after its pick, so it keeps its
+            // word, target and limit flag from the pick to the grant.
+            assign lane_eligible[k] = wr_valid[k] & ~at_limit & ~picked;
             assign lane_target[16 * k +: 16] = target;
             assign lane_read_blocked[k] = |(target & read_hit);
             assign lane_row[8 * k +: 8] = target_row;
+            assign lane_word[64 * k +: 64] = word;
 
-            assign next_word = write_pointer + 9'd1;
+            // Head word, taken in the cycle of the pick. The lane keeps it at
+            // the head until the grant, so the crossbar reads it from here and
+            // not through the lane's output multiplexer.
+            asp_clock_gate u_word_gate (
+                .clk         (stage_clk),
+                .enable      (lane_eligible[k]),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word <= wr_data[64 * k +: 64];
+            end
+
+            for (b = 0; b < 16; b = b + 1) begin : pick
+                assign lane_pick[b] = bank_pick[8 * b + k];
+            end
+
+            // The place of the word after the head is kept ready, so a grant
+            // only copies it into the target. Grants of one lane are at least
+            // two cycles apart, so it is refreshed from grant_q.
+            assign following_word = next_word + 9'd1;
 
             asp_word_place u_place (
                 .lane (k[2:0]),
-                .word (next_word),
-                .quad (next_quad),
-                .bank (next_bank),
-                .row  (next_row)
+                .word (following_word),
+                .quad (following_quad),
+                .bank (following_bank),
+                .row  (following_row)
             );
+
+            always @(posedge stage_clk) begin
+                if (rst) begin
+                    next_word   <= 9'd1;
+                    next_target <= 16'd1 << SECOND_BANK;
+                    next_row    <= {k[2:0], 5'd0};
+                end else if (grant_q) begin
+                    next_word   <= following_word;
+                    next_target <= 16'd1 << {following_quad, following_bank};
+                    next_row    <= following_row;
+                end
+            end
 
             assign released = release_valid ? {2'b00, release_count[8 * k +: 8]} : 10'd0;
 
@@ -121,25 +166,25 @@ module asp_stage (
 
             always @(posedge stage_clk) begin
                 if (rst) begin
-                    write_pointer <= 9'd0;
-                    held_count    <= 10'd0;
-                    grant_q       <= 1'b0;
-                    at_limit      <= 1'b0;
-                    target        <= 16'd1 << FIRST_BANK;
-                    target_row    <= {k[2:0], 5'd0};
+                    held_count <= 10'd0;
+                    grant_q    <= 1'b0;
+                    at_limit   <= 1'b0;
+                    picked     <= 1'b0;
+                    target     <= 16'd1 << FIRST_BANK;
+                    target_row <= {k[2:0], 5'd0};
                 end else begin
                     held_count <= held_next;
                     grant_q    <= wr_grant[k];
                     at_limit   <= (released == 10'd0) & (at_limit | (wr_grant[k] & limit_near));
+                    picked     <= |lane_pick;
                     if (wr_grant[k]) begin
-                        write_pointer <= next_word;
-                        target        <= 16'd1 << {next_quad, next_bank};
-                        target_row    <= next_row;
+                        target     <= next_target;
+                        target_row <= next_row;
                     end
                 end
             end
 
-            assign wr_grant[k] = lane_won[k] & ~lane_read_blocked[k];
+            assign wr_grant[k] = picked & ~lane_read_blocked[k];
         end
     endgenerate
 
@@ -173,34 +218,42 @@ module asp_stage (
         end
     end
 
-    // Write crossbar and bank requests. The winner of a bank is picked without
-    // the drain read, which only blocks the write, so the read select stays
-    // off the data path.
+    // Write crossbar and bank requests. The pick leaves out the drain read,
+    // which only blocks the picked write, so the read stays off the select.
     generate
         for (b = 0; b < 16; b = b + 1) begin : bank
             wire [7:0]  request;
-            wire [7:0]  winner;
+            wire [7:0]  pick;
+            reg  [7:0]  write_select;
             reg  [7:0]  write_addr;
             reg  [63:0] write_data;
             integer     i;
 
             for (k = 0; k < 8; k = k + 1) begin : select
-                assign request[k] = lane_request[k] & lane_target[16 * k + b];
-                assign winner[k] = request[k] & ~|(request & rival_first[8 * k +: 8]);
+                assign request[k] = lane_eligible[k] & lane_target[16 * k + b];
+                assign pick[k] = request[k] & ~|(request & rival_first[8 * k +: 8]);
             end
 
-            assign bank_write_select[8 * b +: 8] = winner;
+            assign bank_pick[8 * b +: 8] = pick;
+
+            always @(posedge stage_clk) begin
+                if (rst) begin
+                    write_select <= 8'd0;
+                end else begin
+                    write_select <= pick;
+                end
+            end
 
             always @* begin
                 write_addr = 8'd0;
                 write_data = 64'd0;
                 for (i = 0; i < 8; i = i + 1) begin
-                    write_addr = write_addr | ({8{winner[i]}} & lane_row[8 * i +: 8]);
-                    write_data = write_data | ({64{winner[i]}} & wr_data[64 * i +: 64]);
+                    write_addr = write_addr | ({8{write_select[i]}} & lane_row[8 * i +: 8]);
+                    write_data = write_data | ({64{write_select[i]}} & lane_word[64 * i +: 64]);
                 end
             end
 
-            assign bank_request[b] = |request;
+            assign bank_request[b] = |write_select;
             assign bank_write[b] = bank_request[b] & ~read_hit[b];
             assign bank_ce[b] = read_hit[b] | bank_request[b];
             assign bank_addr[8 * b +: 8] = read_hit[b] ? rd_row[8 * (b / 4) +: 8] : write_addr;
@@ -216,19 +269,6 @@ module asp_stage (
                 .req_wdata (bank_wdata[64 * b +: 64]),
                 .rdata     (bank_rdata[64 * b +: 64])
             );
-        end
-    endgenerate
-
-    // Lanes that won the bank of their head word
-    generate
-        for (k = 0; k < 8; k = k + 1) begin : won
-            wire [15:0] won_bank;
-
-            for (b = 0; b < 16; b = b + 1) begin : member
-                assign won_bank[b] = bank_write_select[8 * b + k];
-            end
-
-            assign lane_won[k] = |won_bank;
         end
     endgenerate
 

@@ -47,8 +47,9 @@ module asp_stage_tb;
         forever #0.5 clk = ~clk;
     end
 
-    // Held counts inside the design
+    // Held counts and priority pointer inside the design
     wire [9:0] design_held [0:7];
+    wire [2:0] design_pointer = dut.priority_pointer;
 
     genvar g;
     generate
@@ -148,12 +149,20 @@ module asp_stage_tb;
     integer resets_done;
     integer first_cycle_grants;
     reg     first_cycle;
+    reg     second_cycle;
+    integer pointer_errors;
+    reg     pointer_check;
+    integer pointer_expected;
 
     // Per-cycle work
     reg     bank_taken [0:15];
     reg     bank_read [0:15];
-    reg     bank_eligible [0:15];
-    reg     bank_granted [0:15];
+    reg     lane_picked [0:7];
+    reg     lane_picked_next [0:7];
+    reg     expected_grant;
+    integer bank_pick [0:15];
+    integer rank;
+    integer best_rank;
     integer grants_now;
     integer release_now;
     integer word_index;
@@ -177,6 +186,7 @@ module asp_stage_tb;
                 lane_held[k] = 0;
                 lane_wait[k] = 0;
                 release_pending[k] = 0;
+                lane_picked[k] = 1'b0;
             end
             for (q = 0; q < 4; q = q + 1) begin
                 queue_head[q] = 0;
@@ -243,6 +253,8 @@ module asp_stage_tb;
         if (rst) begin
             clear_model;
             first_cycle = 1'b1;
+            second_cycle = 1'b0;
+            pointer_check = 1'b0;
         end else begin
 
             // Read data, exactly 3 cycles after the request
@@ -289,22 +301,15 @@ module asp_stage_tb;
                 slot_latency[4 * q + 1] = 0;
             end
 
-            // Grants against the arbitration rules
+            // Grants against the arbitration rules. A lane is granted exactly
+            // when it was picked in the previous cycle and its bank is not read.
             for (b = 0; b < 16; b = b + 1) begin
                 bank_read[b] = 1'b0;
                 bank_taken[b] = 1'b0;
-                bank_eligible[b] = 1'b0;
-                bank_granted[b] = 1'b0;
             end
             for (q = 0; q < 4; q = q + 1) begin
                 if (cur_valid[q]) begin
                     bank_read[4 * q + place_bank(cur_lane[q], cur_word[q])] = 1'b1;
-                end
-            end
-            for (k = 0; k < 8; k = k + 1) begin
-                b = 4 * place_quad(k, lane_word[k]) + place_bank(k, lane_word[k]);
-                if (wr_valid[k] && lane_held[k] < 512 && !bank_read[b]) begin
-                    bank_eligible[b] = 1'b1;
                 end
             end
             grants_now = 0;
@@ -316,11 +321,19 @@ module asp_stage_tb;
                         $display("ERROR cycle %0d: lane %0d held %0d, expected %0d", cycle, k, design_held[k], lane_held[k]);
                     end
                 end
-                if (wr_valid[k] && lane_held[k] < 512 && bank_read[b]) begin
+                if (lane_picked[k] && bank_read[b]) begin
                     blocked_by_read = blocked_by_read + 1;
                 end
                 if (wr_valid[k] && lane_held[k] == 512) begin
                     lane_stalled_at_limit[k] = lane_stalled_at_limit[k] + 1;
+                end
+                expected_grant = lane_picked[k] && !bank_read[b];
+                if (wr_grant[k] !== expected_grant) begin
+                    grant_errors = grant_errors + 1;
+                    if (grant_errors <= 10) begin
+                        $display("ERROR cycle %0d: grant to lane %0d is %b, expected %b (picked %b, bank %0d read %b)",
+                                 cycle, k, wr_grant[k], expected_grant, lane_picked[k], b, bank_read[b]);
+                    end
                 end
                 if (wr_grant[k] !== 1'b0) begin
                     if (wr_grant[k] !== 1'b1 || !wr_valid[k] || lane_held[k] >= 512 || bank_read[b] || bank_taken[b]) begin
@@ -334,7 +347,6 @@ module asp_stage_tb;
                         limit_grants = limit_grants + 1;
                     end
                     bank_taken[b] = 1'b1;
-                    bank_granted[b] = 1'b1;
                     word_index = 512 * k + lane_word[k] % 512;
                     expected[word_index] = fifo_mem[4 * k + fifo_head[k]];
                     granted_cycle[word_index] = cycle;
@@ -348,23 +360,55 @@ module asp_stage_tb;
                     lane_held[k] = lane_held[k] + 1;
                     lane_wait[k] = 0;
                     grants_now = grants_now + 1;
-                    if (first_cycle) begin
+                    if (second_cycle) begin
                         first_cycle_grants = first_cycle_grants + 1;
                     end
                 end else if (wr_valid[k] && lane_held[k] < 512) begin
                     lane_wait[k] = lane_wait[k] + 1;
                     if (lane_wait[k] > max_wait) max_wait = lane_wait[k];
-                    if (!bank_read[b]) lost_to_lane = lost_to_lane + 1;
+                end
+            end
+
+            // The pointer moves on in every cycle that picks a writer
+            if (pointer_check && design_pointer !== pointer_expected[2:0]) begin
+                pointer_errors = pointer_errors + 1;
+                if (pointer_errors <= 10) begin
+                    $display("ERROR cycle %0d: priority pointer %0d, expected %0d", cycle, design_pointer, pointer_expected);
+                end
+            end
+
+            // Picks for the next cycle, among the lanes that wait and hold no
+            // pick, the first after the pointer winning each bank
+            for (b = 0; b < 16; b = b + 1) begin
+                bank_pick[b] = -1;
+            end
+            pointer_check = 1'b0;
+            for (k = 0; k < 8; k = k + 1) begin
+                lane_picked_next[k] = 1'b0;
+                if (wr_valid[k] && lane_held[k] < 512 && !lane_picked[k]) begin
+                    b = 4 * place_quad(k, lane_word[k]) + place_bank(k, lane_word[k]);
+                    rank = (k - design_pointer + 8) % 8;
+                    if (bank_pick[b] < 0) begin
+                        bank_pick[b] = k;
+                    end else begin
+                        lost_to_lane = lost_to_lane + 1;
+                        best_rank = (bank_pick[b] - design_pointer + 8) % 8;
+                        if (rank < best_rank) begin
+                            bank_pick[b] = k;
+                        end
+                    end
+                    pointer_check = 1'b1;
                 end
             end
             for (b = 0; b < 16; b = b + 1) begin
-                if (bank_eligible[b] && !bank_granted[b]) begin
-                    grant_errors = grant_errors + 1;
-                    if (grant_errors <= 10) begin
-                        $display("ERROR cycle %0d: bank %0d idle with a lane waiting", cycle, b);
-                    end
+                if (bank_pick[b] >= 0) begin
+                    lane_picked_next[bank_pick[b]] = 1'b1;
                 end
             end
+            for (k = 0; k < 8; k = k + 1) begin
+                lane_picked[k] = lane_picked_next[k];
+            end
+            pointer_expected = (design_pointer + 1) % 8;
 
             // Releases
             if (release_valid) begin
@@ -381,6 +425,7 @@ module asp_stage_tb;
                     if (cur_valid[q]) window_reads = window_reads + 1;
                 end
             end
+            second_cycle = first_cycle;
             first_cycle = 1'b0;
         end
 
@@ -568,6 +613,10 @@ module asp_stage_tb;
         resets_done = 0;
         first_cycle_grants = 0;
         first_cycle = 1'b0;
+        second_cycle = 1'b0;
+        pointer_errors = 0;
+        pointer_check = 1'b0;
+        pointer_expected = 0;
         for (k = 0; k < 8; k = k + 1) begin
             lane_quota[k] = 0;
             lane_seq[k] = 0;
@@ -604,11 +653,11 @@ module asp_stage_tb;
         repeat (RANDOM_CYCLES / 2) @(negedge clk);
         enter(MODE_FLUSH);
         run_until_drained(20000);
-        $display("random traffic: %0d reads checked, %0d writes blocked by a read, %0d lost to another lane, %0d read in the cycle after the grant, longest wait %0d cycles",
+        $display("random traffic: %0d reads checked, %0d picked writes blocked by a read, %0d picks lost to another lane, %0d read in the cycle after the grant, longest wait %0d cycles",
                  reads_checked, blocked_by_read, lost_to_lane, read_after_grant, max_wait);
         check(read_errors == 0 && reads_checked > RANDOM_CYCLES, "random traffic data");
         check(blocked_by_read > 0 && lost_to_lane > 0 && read_after_grant > 0, "random traffic collisions covered");
-        check(first_cycle_grants > 0, "write in the first cycle after reset");
+        check(first_cycle_grants > 0, "write picked in the first cycle after reset");
 
         // Held limit
         for (k = 0; k < 8; k = k + 1) begin
@@ -643,6 +692,7 @@ module asp_stage_tb;
         end
         check(lane_ok && queued(0) == 0 && read_errors == 0, "store drained and released");
         check(grant_errors == 0, "arbitration rules");
+        check(pointer_errors == 0, "priority pointer");
         check(held_errors == 0, "held counts");
         $display("%0d reads checked in %0d cycles", reads_checked, cycle);
         $display("%0d passed, %0d failed", passed, failed);
