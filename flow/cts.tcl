@@ -384,6 +384,15 @@ puts "Port registers moved to another leaf: $moved"
 
 source $flow_dir/scan_restitch.tcl
 
+# Design rules on the new chains
+# The restitch takes out the placement's buffers on scan nets, so the new
+# chain ends run unbuffered: QN nets of 80 fF that also feed a far SI pin,
+# and scan_out wires from the north end of each strip to the south edge.
+# They are repaired here, ahead of legalization, so that global route starts
+# from a design without slew or capacitance violations.
+estimate_parasitics -placement
+repair_design
+
 detailed_placement
 check_placement -verbose
 global_connect

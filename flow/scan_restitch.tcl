@@ -40,3 +40,24 @@ puts "Scan buffers removed: $removed"
 
 set scan_by_leaf 1
 source $flow_dir/scan_stitch.tcl
+
+# Nets left with a scan port's name
+# A scan_out net that placement buffered keeps the port's name after the port
+# moves to the new chain end, and written as Verilog that name would join it
+# to the port. Such a net gets a name of its own, as in the final stage.
+set renamed 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [[$block findBTerm $name] getNet] eq $net} {
+            continue
+        }
+        set suffix 0
+        while {[$block findNet "${name}_inner$suffix"] ne "NULL"} {
+            incr suffix
+        }
+        $net rename "${name}_inner$suffix"
+        incr renamed
+    }
+}
+puts "Scan nets renamed off port names: $renamed"

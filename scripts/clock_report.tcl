@@ -240,6 +240,7 @@ proc report_stage_timing {} {
             [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
     }
     report_design_area
+    puts "Design rules: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
     report_check_types -max_slew -max_capacitance -max_fanout -violators -format end -max_count 20
     report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1
     report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -digits 1
