@@ -70,7 +70,8 @@ quiesce and the ingress ready reset value (no effect at the ports that the
 specification constrains).
 
 Every open item stands in `signoff/pending` with its figure or reason.
-CI passes in about 15 minutes on a fresh clone (commit 11e6b7c); it places without the timing-driven passes,
+CI passes in about 18 minutes on a fresh clone (commit a67fc8a, with the
+RTL of cbf41bd); it places without the timing-driven passes,
 which the release build keeps.
 
 ## Layout of the repository
