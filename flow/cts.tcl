@@ -11,6 +11,42 @@ set dbu [$block getDbUnitsPerMicron]
 # 19 ohm/um) in place of the platform's default clock estimate of 51.
 set_wire_rc -clock -layer M5
 
+# SRAM clock gates
+# A staging pair's gate clocks its two SRAMs and 20 registers (write selects,
+# CE and WE), and the placer puts it near those registers, up to 150 um from
+# the SRAMs. The SRAMs then take their clock from the far end of the gated
+# subtree, up to 90 ps after the bank's address and data registers, and their
+# inputs needed 2,400 hold buffers. A gate with few sinks is therefore moved
+# to its SRAMs, so that they can tap its output directly, and the tree builder
+# carries the clock on to the registers from there. The landing and commit
+# gates clock hundreds of registers and stay where they are.
+set gate_sink_limit 64
+set gate_moves {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set sinks [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$sinks <= $gate_sink_limit} {
+        lassign [[$inst findITerm clk] getAvgXY] found x y
+        dict lappend gate_moves [[$driver getInst] getName] [list $x $y]
+    }
+}
+dict for {name pins} $gate_moves {
+    set gate [$block findInst $name]
+    set x [expr {round([mean [lmap pin $pins {lindex $pin 0}]])}]
+    set y [expr {round([mean [lmap pin $pins {lindex $pin 1}]])}]
+    lassign [$gate getLocation] old_x old_y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "Gate %s moved %.1f um to its SRAMs" $name [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
+}
+
 # SRAM clock pins
 # The tree builder would put all 22 macros on one macro tree and clock them
 # well before their registers, which costs thousands of hold buffers at the

@@ -18,7 +18,7 @@ if {$view in {slow typical fast}} {
     # loads slow and fast, so the libraries are read here.
     set process [dict get {slow SS typical TT fast FF} $view]
     define_corners $view
-    foreach vt {LVT RVT} {
+    foreach vt {LVT RVT SLVT} {
         foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
             read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release
         }

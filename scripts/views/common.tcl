@@ -60,7 +60,7 @@ proc read_kit_libraries {process} {
     global platform_dir
     set lib_dir $platform_dir/lib/NLDM
     suppress_msg 1212
-    foreach vt {LVT RVT} {
+    foreach vt {LVT RVT SLVT} {
         foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
             read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release
         }
