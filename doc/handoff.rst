@@ -19,6 +19,17 @@ Constraints ``pontoise_asp_MODE.sdc``      ``write_sdc`` after reading the mode'
 CORNER is ``slow``, ``typical`` or ``fast``, and MODE is ``func`` or
 ``shift``.
 
+Layout
+------
+
+The kit ships no layout for its SRAMs, so the GDS holds each one as a cell
+named after its master (``fakeram_256x64``, ``fakeram7_256x32``), drawn from
+the kit's LEF with the outline, the M4 pins and their labels. Chip
+integration replaces these cells with the real memories. The M4 VDD and VSS
+straps in them start 72 nm from the pin edge, where the LEF starts them at
+48 nm. At 48 nm they end 24 nm from the signal pins that share their tracks,
+which breaks the kit's 40 nm end-to-end rule (M4.S.2).
+
 Abstract
 --------
 

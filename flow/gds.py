@@ -9,8 +9,7 @@ import klayout.db as db
 DESIGN = "pontoise_asp"
 
 
-def main():
-    build_dir = os.path.abspath(sys.argv[1])
+def read_def(def_file):
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
     # LEF/DEF reading as the platform's technology sets it up (layer map,
@@ -43,7 +42,34 @@ def main():
     config.produce_placement_blockages = False
 
     layout = db.Layout()
-    layout.read(os.path.join(build_dir, "6_final.def"), options)
+    layout.read(def_file, options)
+    return layout
+
+
+def hold_supplies_off_pins(layout):
+    # The fakeram LEF starts its M4 supply straps 24 nm from the signal pins,
+    # and about one pin in four shares a track with a strap, so the macro cell
+    # alone breaks M4.S.2 (40 nm end to end). The streamed cell starts its
+    # straps 72 nm in from the pin edge. Routed wires never come this close,
+    # because the LEF blocks M4 over the whole macro.
+    pin_layer = layout.find_layer(40, 251)
+    clearance = round(0.072 / layout.dbu)
+    moved = 0
+    for cell in layout.each_cell():
+        if not cell.name.startswith("fakeram"):
+            continue
+        edge = cell.bbox().left
+        for shape in list(cell.shapes(pin_layer).each()):
+            box = shape.box
+            if edge < box.left < edge + clearance:
+                shape.box = db.Box(edge + clearance, box.bottom, box.right, box.top)
+                moved += 1
+    return moved
+
+
+def main():
+    build_dir = os.path.abspath(sys.argv[1])
+    layout = read_def(os.path.join(build_dir, "6_final.def"))
     top = layout.cell(DESIGN)
     if top is None:
         sys.exit(f"6_final.def has no cell {DESIGN}")
@@ -54,8 +80,12 @@ def main():
         if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_") or cell.name.startswith("fakeram"):
             continue
         cell.clear()
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
         layout.read(os.path.join(platform, "gds", name))
+
+    straps = hold_supplies_off_pins(layout)
+    print(f"Macro supply straps held off the pin edge: {straps}")
 
     # Only the design's own hierarchy is written
     stream = db.Layout()

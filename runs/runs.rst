@@ -218,3 +218,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 34,662 (tree stage)
      - ``clone_rtl_grt.rst``
+   * - GDS streamed again from the converged route, macro supply straps held off the pin edges
+     - 4
+     - GDS, sign-off drc and lvs only
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router markers; deck: no failing item on the 129 windows drawn
+     - \-
+     - ``m4_pin_spacing.rst``
