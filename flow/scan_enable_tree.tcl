@@ -69,8 +69,10 @@ while {[llength $loads] > 1} {
     foreach group [bisect $items $limit] {
         set x [expr {round([::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
         set y [expr {round([::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+        # Buffers and nets take different names, because a Verilog netlist
+        # cannot hold an instance and a net under one name.
         set name scan_en_l${level}_$index
-        set inst [place_buffer $master $name $x $y]
+        set inst [place_buffer $master ${name}_buffer $x $y]
         set net [odb::dbNet_create $block $name]
         foreach item $group {
             set iterm [lindex $item 0]
@@ -99,7 +101,7 @@ set steps [expr {int(ceil((abs($root_x - $port_x) + abs($root_y - $port_y)) / (8
 for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
     set x [expr {$port_x + ($root_x - $port_x) * $step / double($steps)}]
     set y [expr {$port_y + ($root_y - $port_y) * $step / double($steps)}]
-    set name [expr {$step ? "scan_en_trunk_$step" : "scan_en_port"}]
+    set name [expr {$step ? "scan_en_trunk_${step}_buffer" : "scan_en_port_buffer"}]
     set inst [place_buffer $top_master $name $x $y]
     set net [odb::dbNet_create $block scan_en_trunk_$step]
     $load disconnect
