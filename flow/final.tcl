@@ -55,6 +55,7 @@ foreach lib [[ord::get_db] getLibs] {
 # The database and DEF are written before extraction, which drops the
 # router's patches from the wires. The database takes its final name only
 # once the reports below have run.
+rename_port_named_nets
 write_db $build_dir/6_final.odb.tmp
 write_def $build_dir/6_final.def
 write_verilog -remove_cells $physical $build_dir/6_final.v

@@ -60,8 +60,29 @@ proc load_stage {name {mode func}} {
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 }
 
+# Repair can leave a port's old net, still under the port's name, on the
+# driver side of a new buffer. A Verilog writer then prints that name as the
+# port bit, which ties the buffer's input to its own output, so such a net
+# is renamed before every write.
+proc rename_port_named_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$port getNet] ne $net} {
+            $net rename [string map {\[ _ \] {}} $name]_source
+            incr renamed
+        }
+    }
+    if {$renamed} {
+        puts "Nets renamed apart from ports: $renamed"
+    }
+}
+
 proc write_stage {name} {
     global build_dir
+    rename_port_named_nets
     write_db $build_dir/$name.odb.tmp
     file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
 }
