@@ -283,6 +283,16 @@ skew (the release run of the RTL freeze), and the skew between gated
 subtrees, with OCV on their uncommon part, cost 100 to 175 ps on each of the
 worst setup paths.
 
+The SRAMs have 50 ps of hold on every input, so each takes its clock ahead
+of the registers that drive it. Its clock pin is left off the tree while the
+tree is built, and is then hung, through a buffer of its own, on the point of
+its own gated subtree within reach of the pin that arrives about 40 ps before
+those registers. A staging pair's gate clocks only its two SRAMs and 20
+registers, so it is placed at its SRAMs before the tree is built, and the
+tree builder then keeps a copy of it near them. Where no point of the subtree
+is early enough, the SRAM takes the earliest one in reach, and hold repair
+covers the rest.
+
 Core reset distribution
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -218,6 +218,16 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 34,662 (tree stage)
      - ``clone_rtl_grt.rst``
+   * - RTL with cluster gates, flow with input buffers, scan enable tree, SLVT and pair gates at their SRAMs
+     - 8
+     - global route
+     - -135.2 (-71.4 tree stage)
+     - -25.6 (-3.1 tree stage)
+     - -87.8
+     - 0
+     - \-
+     - 34,455 (tree stage)
+     - ``flow_fix_grt.rst``
    * - GDS streamed again from the converged route, macro supply straps held off the pin edges
      - 4
      - GDS, sign-off drc and lvs only
