@@ -115,7 +115,7 @@ foreach edge {west east north south} {
 }
 set off_branch [expr {[dict size $port_pins] - [llength [concat {*}[dict values $branch_members]]]}]
 puts "Port registers left off the branches (gated or on pclk): $off_branch"
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 
 # Clock tree
 # Clock inverters are cloned next to their loads first, so that the builder
@@ -128,7 +128,12 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -balance_levels \
     -repair_clock_nets
-detailed_placement
+
+# The builder puts a leaf buffer at the centre of its sinks, which can lie
+# over a macro more than the default reach of 100 rows from a free site
+# (DPL-0036 on clkbuf_leaf_6_clk_port_north of the setup-family RTL). Clock
+# cells therefore get the reach that the hold buffers get in repair.
+detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 write_clock_report $build_dir/reports/4_1_cts_tree_clock.rpt
@@ -235,7 +240,7 @@ dict for {name net_name} $sram_clocks {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     [$pin getNet] setSigType CLOCK
 }
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 
 # Clock-pin slew
@@ -316,7 +321,7 @@ dict for {net_name net} $slow_nets {
     incr split
 }
 puts "Clock nets split for slew: $split of [dict size $slow_nets], with $added buffers"
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 
 # Port-branch trim
@@ -391,7 +396,7 @@ for {set round 1} {$round <= 24} {incr round} {
     if {!$changed} {
         break
     }
-    detailed_placement
+    detailed_placement -max_displacement {1000 300}
     estimate_parasitics -placement
 }
 
@@ -502,7 +507,7 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
         disconnect_pin [[[$driver findITerm A] getNet] getName] $pin
         connect_pin [$net getName] $pin
     }
-    detailed_placement
+    detailed_placement -max_displacement {1000 300}
     estimate_parasitics -placement
     set leaf_sets [list clk [concat {*}[lmap {edge net_name} $branch_nets {tree_nets [$block findNet $net_name]}]] \
         pclk [tree_nets [[$block findBTerm pclk] getNet]]]
@@ -658,7 +663,7 @@ source $flow_dir/scan_restitch.tcl
 estimate_parasitics -placement
 repair_design
 
-detailed_placement
+detailed_placement -max_displacement {1000 300}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
