@@ -8,8 +8,10 @@ every W beat against the expected chunk and ring offset, checks every
 rasterizer beat against the vectors that went in, and reads the registers
 over APB. An L2 model answers the AXI manager with random back-pressure and
 latency, injects B and R errors and R stalls, and reports any AW, W or AR
-that changes while it waits. A run passes when its last line is
-``BENCH PASS``. Runs are named by their ``+test`` argument.
+that changes while it waits. It leaves a cycle between R beats unless a run
+asks for them back to back, which only the ``collisions`` run does. A run
+passes when its last line is ``BENCH PASS``. Runs are named by their
+``+test`` argument.
 
 Runs
 ----
@@ -28,20 +30,36 @@ apb_reset      APB reset alone over an APB write, with core traffic running
 min_resets     Resets at their minimum length, alone and together, over an
                APB write
 registers      Reset values, strobes, W1C and every PSLVERR rule
-collisions     Bank and quad conflicts, uneven lane streams, section hand-over
+collisions     Bank and quad conflicts, uneven lane streams, section hand-over,
+               a last section landing in one back-to-back R run
 ============== ===============================================================
 
 A second bench, set up as an extra bench in the sign-off configuration,
-repeats the workload run with ``+idle_gates``. It binds a watch into every
-clock-gate cell and picks out the eighteen unit root gates by their instance
-names (``lane[k].u_lane.u_gate``, ``u_stage.u_gate``, ``u_commit.u_gate``,
+repeats the workload run with ``+idle_gates +clone_gates``. It binds a watch
+into every clock-gate cell and picks out gates by their instance names, which
+are the same in the RTL, in the netlists and in the flattened design of the
+mutant check. With ``+idle_gates`` it checks the eighteen unit root gates
+(``lane[k].u_lane.u_gate``, ``u_stage.u_gate``, ``u_commit.u_gate``,
 ``u_commit.u_tag_gate``, ``u_axi.u_gate``, ``u_refetch.u_gate``,
-``u_refetch.lane[l].u_gate`` and ``u_apb.u_regs.u_regs_gate``), which are
-the same in the RTL and in the netlists. In the idle window of the run (clock
-running, all traffic finished and freed, APB quiet, 2,100 cycles) none of
-them may give a clock edge, and each must have opened before. This is the
-only place where the bench looks inside the design, and it is kept out of
-the main bench because the sign-off rules do not allow it there.
+``u_refetch.lane[l].u_gate`` and ``u_apb.u_regs.u_regs_gate``). In the idle
+window of the run (clock running, all traffic finished and freed, APB quiet,
+2,100 cycles) none of them may give a clock edge, and each must have opened
+before.
+
+With ``+clone_gates`` it compares every copy of a unit gate with its unit
+gate in each cycle from cycle 8 on. A copy has its own awake flop and reset
+copy but the same enable terms (design plan, section Clock tree), so it must
+give exactly the same edges. The copies are the tag-state gate
+``u_commit.u_tag_gate`` of ``u_commit.u_gate``, the four lane gates
+``u_refetch.lane[l].u_gate`` of ``u_refetch.u_gate``, and the eight pair and
+four quad gates ``u_stage.pair[b].u_gate`` and ``u_stage.quad[q].u_gate`` of
+``u_stage.u_gate``. Only the workload run uses the comparison in sign-off,
+but on the RTL of commit 4e1d830 it also holds in the other ten runs when
+they are given ``+clone_gates``.
+
+This is the only place where the bench looks inside the design, and it is
+kept out of the main bench because the sign-off rules do not allow it there.
+It counts for the mutant check in CI but not at a release.
 
 Reset cases
 -----------
@@ -127,25 +145,91 @@ idle power script on a design whose flops sit on a free-running clock.
 Mutants
 -------
 
-On the RTL with cluster gates (the mutant check of commit cf44089: 29 of 30
-drawn over all modules and 18 of 20 in control logic caught), three
-survivors are left. The first two are changes that the specification does
-not constrain at the ports. The third is new with the cluster gates and has
-no test yet.
+We ran ``signoff run signoff/pontoise_asp.toml --only
+design,bench,coverage,mutants`` on the RTL of commit 4e1d830, once with the
+bench of that commit and once with the bench as described here. The second
+run catches every mutant drawn over all modules and all but one in control
+logic.
 
-* The W FIFO pop during a quiesce (``u_axi.w_pop`` with the quiesce term
-  stuck). It changes only ``axi_wdata`` of beats whose strobes are all zero,
-  where the data is free. WVALID, WLAST, WSTRB and the beat held over the
-  reset are the same cycle by cycle.
-* Lane 0 of the refetch comparing lane 1's section pointer
-  (``take_pointer``). It only matters when lane 1 takes the last section of a
-  chunk before lane 0 has finished the one before. The lanes finish a section
-  in the same cycle whenever the output paces them, and a one-vertex section
-  ends before the next header has been parsed, so no stimulus found reaches
-  that order at a last section. The ``collisions`` run stalls the output at
-  section ends and holds the R data of the last section, without reaching it.
-* The wake and reset terms of the tag-state gate's awake flop stuck at 0
-  (``u_commit.tag_awake``). The gate then stays open one cycle less after a
-  wake, and the idle clock-gate check cannot see a gate that closes early.
-  A test that updates a tag state in the cycle after its wake is still to be
-  written.
+========================== ===================== =====================
+Mutant check, RTL 4e1d830  Bench of 4e1d830      This bench
+========================== ===================== =====================
+All, caught                29 of 30 (96.7%)      30 of 30 (100%)
+Control, caught            18 of 20 (90%)        19 of 20 (95%)
+Own bench alone            93.3% and 85%         96.7% and 85%
+Survivors                  3, 97, 109            109
+Line coverage              99.339%               99.339%
+Branch coverage            98.489%               98.489%
+Eleven RTL runs            5.36 s                5.81 s
+========================== ===================== =====================
+
+The own bench alone is what counts at a release. Both figures stay above
+the bars of 85% and 70%. The sign-off command's lines for the second run:
+
+::
+
+    mutants all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    3,all,caught,test=collisions, ... u_refetch.lane[0].offered
+    97,control,caught,"pontoise_asp_tb.test=workload,idle_gates,clone_gates", ... u_commit.tag_awake
+    109,control,survived,, ... u_axi.w_pop
+
+Caught by the new tests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 3 makes lane 0 of the refetch compare lane 1's section pointer
+(``take_pointer``). When lane 1 takes the last section of a chunk before
+lane 0 has finished the one before, lane 0 then never sees that section and
+the refetch hangs. The lanes are tied together through the output, so one
+lane can run at most three values ahead, and it only does so when another
+lane runs out of landing words. With a cycle between R beats the lanes can
+read the landing banks in every other cycle, and a lane then runs short only
+through rare bank conflicts that depend on the data. The ``collisions`` run
+now sends R beats back to back for chunks of two sections. The first section
+(8 vertices) has one wide stream, in each unpack lane in turn, and one-word
+streams elsewhere. The R data is held after the first beat of the last
+section, so its header is parsed in the gap, and the rest of its beats then
+hold every landing bank in one run. The gap is swept from 12 to 39 cycles.
+A probe of the lane pointers (not part of the bench) shows that for each of
+the four lanes, at gaps 23 to 25 (to 26 for lane 3), the wide lane finishes
+the first section 6 or 7 cycles after the other three, which by then have
+taken the last section. With the mutant the run fails at the first of those
+gaps::
+
+    BENCH FAIL collisions: 1 refetches not answered at 29042.500 ns
+
+Mutant 97 drops the wake and reset terms from the awake flop of the
+sequencer's tag-state gate, so that gate closes one cycle before the
+sequencer gate after a wake. No port shows this. Every update of a tag state
+comes either with a wake term in its own cycle (an admission or a free) or
+with a busy term in the cycle before (a commit, an error or a reclaim), so
+the closed cycle never holds a change. The copy check of the extra bench
+sees it in the first cycle after the power-up reset, and in 5 cycles of the
+workload run in all::
+
+    BENCH FAIL workload: clock gate u_commit.u_tag_gate.u_icg gave 0 edges and its unit gate u_commit.u_gate.u_icg gave 1 in one cycle at 48.000 ns
+
+Both failures were also seen on local copies of the RTL with the mutant made
+by hand, outside the repository.
+
+Survivor
+~~~~~~~~
+
+Mutant 109 lets the W FIFO pop during a core-reset quiesce
+(``u_axi.w_pop`` with the quiesce term stuck). Each zero-strobe beat then
+carries the next FIFO entry instead of the head entry. We traced every port
+of the ``core_reset`` run on the RTL of commit 4e1d830 and on a copy with the
+mutant, cycle by cycle. Of the 17,114 cycles none differ outside
+``axi_wdata``, and of the 212 zero-strobe beats 178 carry other data. The
+interface specification leaves the data of a zero-strobe beat free, so no
+port check may judge it. ``core_reset`` already holds WREADY low in
+mid-burst across two of its resets, the case planned for this mutant, and
+the mutant passes it.
+
+An internal check cannot stand in either. The mutant check flattens the
+design and keeps only the names of cell instances (the clock gates and the
+memories), so ``u_axi.w_pop`` and the FIFO pointers do not exist there, and
+a reference to them would break the build of every mutant run. No clock-gate
+enable or memory pin depends on the FIFO read pointer. A test can only come
+with a rule for the data of zero-strobe beats in the interface
+specification, for example that it is zero.

@@ -54,13 +54,13 @@ sources.VSS = [
     ["M9", 50.0, 200.0], ["M9", 100.0, 200.0], ["M9", 150.0, 200.0], ["M9", 200.0, 200.0], ["M9", 250.0, 200.0],
 ]
 
-# Root clock gates shut while idle. The watch binds into the gate cell and
-# finds each unit root gate by instance name, so it stands in a bench of
-# its own.
+# Root clock gates shut while idle, and every copy of a unit gate gives the
+# edges of its unit gate. The watch binds into the gate cell and finds each
+# gate by instance name, so it stands in a bench of its own.
 [[extra_bench]]
 top = "pontoise_asp_tb"
 files = ["tb/asp_tb_l2_memory.sv", "tb/pontoise_asp_tb.sv", "tb/asp_tb_idle_gates.sv"]
-plusargs = ["+test=workload +idle_gates"]
+plusargs = ["+test=workload +idle_gates +clone_gates"]
 
 # Ports that the interface leaves constant or unread
 [[allow]]

@@ -18,6 +18,7 @@ module asp_tb_l2_memory #(
     input  logic [7:0]   w_ready_pct,
     input  logic [7:0]   ar_ready_pct,
     input  logic [7:0]   r_valid_pct,
+    input  logic         r_back_to_back,
     input  logic [15:0]  b_latency_min,
     input  logic [15:0]  b_latency_max,
     input  logic [15:0]  r_latency_min,
@@ -105,6 +106,7 @@ module asp_tb_l2_memory #(
     longint      r_stall_end;
     logic [31:0] random_state;
     logic [31:0] data_beats;
+    logic        r_free;
 
     // After an AXI_ID change, requests already made may still carry the
     // earlier ID, up to the first one that carries the new ID.
@@ -376,9 +378,11 @@ module asp_tb_l2_memory #(
                 ar_count <= ar_count + 1;
             end
 
-            // read data
+            // read data, by default with a cycle between beats
+            r_free = !axi_rvalid;
             if (axi_rvalid && axi_rready) begin
                 axi_rvalid <= 1'b0;
+                r_free = r_back_to_back;
                 if (axi_rlast) begin
                     void'(r_due_queue.pop_front());
                     void'(r_address_queue.pop_front());
@@ -387,8 +391,8 @@ module asp_tb_l2_memory #(
                 end else begin
                     read_beat = read_beat + 1;
                 end
-            end else if (!axi_rvalid && r_due_queue.size() > 0 && r_due_queue[0] <= cycle && !r_stalled() &&
-                         chance(r_valid_pct)) begin
+            end
+            if (r_free && r_due_queue.size() > 0 && r_due_queue[0] <= cycle && !r_stalled() && chance(r_valid_pct)) begin
                 logic [39:0] address;
                 address = r_address_queue[0] + 40'(read_beat * 32);
                 axi_rvalid <= 1'b1;

@@ -120,6 +120,7 @@ module pontoise_asp_tb;
     logic [7:0]   w_ready_pct = 100;
     logic [7:0]   ar_ready_pct = 100;
     logic [7:0]   r_valid_pct = 100;
+    logic         r_back_to_back = 1'b0;
     logic [15:0]  b_latency_min = 10;
     logic [15:0]  b_latency_max = 10;
     logic [15:0]  r_latency_min = 10;
@@ -166,6 +167,7 @@ module pontoise_asp_tb;
         .w_ready_pct      (w_ready_pct),
         .ar_ready_pct     (ar_ready_pct),
         .r_valid_pct      (r_valid_pct),
+        .r_back_to_back   (r_back_to_back),
         .b_latency_min    (b_latency_min),
         .b_latency_max    (b_latency_max),
         .r_latency_min    (r_latency_min),
@@ -1137,16 +1139,19 @@ module pontoise_asp_tb;
         limit = 2 * section_before[chunk_first_section[chunk] + section];
     endtask
 
-    // Holds back the R data of a refetch at the first beat of a section.
+    // Holds back the R data of a refetch at one beat of its chunk.
     // Held for two edges, so the fabric sees it whatever the order of processes.
-    task automatic arm_read_stall(input int number, input int section, input int cycles);
-        int chunk;
-        chunk = send_list[number];
-        r_stall_position = 32'((seq_start_pos[number] + section_offset[chunk_first_section[chunk] + section]) % ring_beats);
+    task automatic arm_read_stall_at(input int number, input int beat, input int cycles);
+        r_stall_position = 32'((seq_start_pos[number] + beat) % ring_beats);
         r_stall_cycles = 16'(cycles);
         r_stall_set = 1'b1;
         wait_cycles(2);
         r_stall_set = 1'b0;
+    endtask
+
+    // Holds back the R data of a refetch at the first beat of a section.
+    task automatic arm_read_stall(input int number, input int section, input int cycles);
+        arm_read_stall_at(number, section_offset[chunk_first_section[send_list[number]] + section], cycles);
     endtask
 
     always @(posedge clk) begin
@@ -2619,6 +2624,32 @@ module pontoise_asp_tb;
         end
         output_stall_beat = -1;
         wait_frees(2000);
+
+        // Two sections, the first with one wide stream, in each unpack lane
+        // in turn. R beats now come back to back. The header of the last
+        // section is parsed in a gap after its first beat, and the rest of
+        // its beats then hold every landing bank in one run. The lane with
+        // the wide stream runs dry while the others finish the first section
+        // and take the last one. The gap is swept a cycle at a time across
+        // the end of the first section, so that the last section lands while
+        // only the wide lane is still busy.
+        fabric_settings(100, 100, 100, 100, 12, 12, 12, 12);
+        r_back_to_back = 1'b1;
+        for (int lane = 0; lane < 4; lane++) begin
+            make_chunk($sformatf("late%0d", lane), stall_tag, 8, 2, 8'h10 << lane, 8'hFF);
+            number = send_case($sformatf("late%0d", lane));
+            ing_stop = send_list.size();
+            wait_bdone(number, 20000);
+            for (int gap = 12; gap < 40; gap++) begin
+                arm_read_stall_at(number, section_offset[chunk_first_section[send_list[number]] + 1] + 1, gap);
+                fetch(number, DATA, 0, gap == 39);
+                wait_fetches(2000);
+                if (r_stall_armed)
+                    fail($sformatf("the R stall of tag %0d was never reached", stall_tag));
+            end
+            wait_frees(2000);
+        end
+        r_back_to_back = 1'b0;
 
         // one meshlet with every tag
         auto_next = send_list.size();
