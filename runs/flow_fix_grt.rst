@@ -122,4 +122,8 @@ pair gate included.
 Not run
 -------
 
-The route, ECO and sign-off of this database were not part of this record.
+A route of this database was started at 8 threads. Its first pass left
+47,956 markers (40,637 on the release placement), and it was stopped 1 hour
+53 minutes in, during the second pass, to free memory for the runs of the
+setup-family RTL, because beside them it had pushed 20 GB into swap. No ECO,
+final stage or sign-off ran on this placement.
