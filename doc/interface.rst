@@ -142,9 +142,11 @@ the sixteenth attribute as the last attribute even without
 ``ing_last_attr``, so that a malformed stream can never overflow a chunk.
 
 The first vector of a meshlet waits at ingress until the ring is enabled and
-its tag is IDLE (see Tags). Once admitted, a meshlet flows at one vector per
-cycle at 2:1 compression or better, unless the staging store is full. Each
-pack lane writes at most one word every other cycle, so nearly
+its tag is IDLE (see Tags). While it waits, ``ing_ready`` stays high until
+the waiting vector and the two behind it have been taken, so a held meshlet
+has at most three vectors accepted. Once admitted, a meshlet flows at one
+vector per cycle at 2:1 compression or better, unless the staging store is
+full. Each pack lane writes at most one word every other cycle, so nearly
 incompressible data can hold ingress back slightly. Meshlets whose tags are
 IDLE follow each other without a bubble.
 

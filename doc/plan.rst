@@ -47,7 +47,7 @@ Module                Job                                       Instances
 ``asp_commit``        Section queue, drain walk, ring pointers,  ``u_commit``
                       bursts, tag states, both tables
 ``asp_axi``           Edge register slices, write-data           ``u_axi``
-                      register, W FIFO, quiesce
+                      register, W FIFO, W port slice, quiesce
 ``asp_refetch``       Request queue, AR issue, landing banks,    ``u_refetch``
                       free buffer, ``ras_*`` output
 ``asp_unpack_lane``   Decodes two lane streams                   ``u_refetch.lane[0..3].u_lane``
@@ -166,7 +166,8 @@ before each read request is issued.
 ====== =================================================== ==================
 Edge   Register                                            Place
 ====== =================================================== ==================
-0      Read request (bank and row for each quad)           sequencer, centre
+0      Read request (bank and row for each quad, one-hot   sequencer, centre
+       bank hit for each of the 16 banks)
 1      Bank request register (address, chip enable)        bank cluster
 2      SRAM captures the address, data 218 ps later        macro
 3      Quad register, 4:1 over the quad's banks            quad corner
@@ -183,9 +184,18 @@ typical-only view) and the quad register's setup, which leaves about 700 ps
 for the wire from the bank's pin edge to its quad register and the 4:1
 selection.
 
-The W FIFO holds 8 beats. A slot reserved at edge 0 comes back when its beat
-leaves the W port register, about 7 cycles later, so 8 slots sustain one
-beat per cycle.
+The W FIFO holds 8 beats. Behind it, a two-entry register slice takes the
+beats to the port: the W port register and one skid entry. A beat leaves the
+FIFO whenever the skid entry is empty, so the FIFO pointers, the burst
+counters and the credit all follow flops, and ``axi_wready`` reaches only the
+slice (the valid, last and strobe flops, the skid valid bit and the last
+select of the 256 data flops). The slice follows the write-data register, so
+the drain count above still ends at edge 4 in ``u_axi.word``. When the port
+is not stalled, a beat goes straight from the FIFO into the port register.
+
+A slot reserved at edge 0 comes back when its beat leaves the FIFO, about 7
+cycles later, so 8 slots sustain one beat per cycle. A stalled port holds at
+most two more beats in the slice, and those hold no FIFO slot.
 
 Memories
 --------
@@ -261,9 +271,13 @@ The tree is built from the data flow, in three parts, with a target of about
   (slots, entries, bank data, the ingress output register) now takes the
   tap's clock directly, with the unit enable ANDed into its own enable, so
   no register sits behind two gates in series. No enable reads a flop
-  behind its own gate, apart from an awake flop, so the ingress keeps the
-  last flag of its output register on the free clock. The synthesized
-  netlist has 202 gates, 41 of them in the staging store, and
+  behind its own gate, apart from an awake flop. The first vector of a
+  meshlet waits for its admission in the ingress output register, so that
+  register's gate opens only once the vector can leave, and its enable takes
+  the last and open flags of the register and the two admission answers of
+  the sequencer. The flags sit on the free clock with the valid bit, and the
+  answers are registered on the free clock in the sequencer. The
+  synthesized netlist has 202 gates, 41 of them in the staging store, and
   ``make check-gates`` finds none behind another gate.
 * Local trees from each gate and each tap to its registers, built by the
   tree builder, no more than about 100 um across and balanced to one

@@ -1,6 +1,7 @@
 // AXI4 manager on the north edge. The write-data register gathers each beat
 // from the four quad registers and the section header, and the beat then waits
-// in an eight-beat W FIFO until the AW of its burst has been presented. On a
+// in an eight-beat W FIFO until the AW of its burst has been presented, and
+// leaves through a two-entry register slice at the W port. On a
 // core reset alone the manager quiesces: it finishes every presented burst with
 // zero-strobe beats and takes every owed B and R before it is reset itself.
 module asp_axi (
@@ -14,6 +15,7 @@ module asp_axi (
     input  [4*64-1:0]  rd_quad_data,
     input              wd_valid,
     input  [4*3-1:0]   wd_src,
+    input  [4*6-1:0]   wd_select,
     input  [127:0]     wd_header,
     input              wd_push,
     output             wd_credit,
@@ -75,6 +77,9 @@ module asp_axi (
     reg  [255:0] wdata_q;
     reg  [31:0] wstrb_q;
     reg         wlast_q;
+    reg         slice_valid;
+    reg  [255:0] slice_data;
+    reg         slice_last;
     reg         arvalid_q;
     reg  [3:0]  arid_q;
     reg  [39:0] araddr_q;
@@ -119,7 +124,7 @@ module asp_axi (
     wire         w_owed     = (wlen_count != 5'd0);
     wire         w_free     = ~wvalid_q | axi_wready;
     wire         w_beat     = w_owed & (quiesce | (wfifo_used != 4'd0));
-    wire         w_load     = w_free & w_beat;
+    wire         w_load     = ~slice_valid & w_beat;
     wire         w_pop      = w_load & ~quiesce;
     wire         w_end      = (wbeat == wlen_head);
     wire         aw_free    = ~awvalid_q & (awq_count != 2'd0);
@@ -168,6 +173,7 @@ module asp_axi (
         for (i = 0; i < 4; i = i + 1) begin : word
             wire       word_clk;
             wire [2:0] source = wd_src[3 * i +: 3];
+            wire [5:0] select = wd_select[6 * i +: 6];
             reg [63:0] data;
 
             asp_clock_gate u_gate (
@@ -177,16 +183,14 @@ module asp_axi (
                 .gated_clk   (word_clk)
             );
 
+            // A slot with no select bit set takes a zero word
             always @(posedge word_clk) begin
-                case (source)
-                    3'd0: data <= rd_quad_data[63:0];
-                    3'd1: data <= rd_quad_data[127:64];
-                    3'd2: data <= rd_quad_data[191:128];
-                    3'd3: data <= rd_quad_data[255:192];
-                    3'd4: data <= wd_header[63:0];
-                    3'd5: data <= wd_header[127:64];
-                    default: data <= 64'd0;
-                endcase
+                data <= ({64{select[0]}} & rd_quad_data[63:0])
+                      | ({64{select[1]}} & rd_quad_data[127:64])
+                      | ({64{select[2]}} & rd_quad_data[191:128])
+                      | ({64{select[3]}} & rd_quad_data[255:192])
+                      | ({64{select[4]}} & wd_header[63:0])
+                      | ({64{select[5]}} & wd_header[127:64]);
             end
 
             assign gather[64 * i +: 64] = data;
@@ -206,9 +210,10 @@ module asp_axi (
         end
     end
 
-    // The read side follows axi_wready, so it sits on the free clock with the
-    // port registers. Each 64-bit word of the head has its own one-hot copy of
-    // the read pointer, so no select bit drives more than 64 multiplexer legs.
+    // The read side follows the register slice, so it sits on the free clock
+    // with the port registers. Each 64-bit word of the head has its own one-hot
+    // copy of the read pointer, so no select bit drives more than 64
+    // multiplexer legs.
     always @(posedge clk) begin
         if (rst) begin
             wfifo_read_ptr <= 4'd0;
@@ -308,7 +313,7 @@ module asp_axi (
     assign ar_ready = ~arq_count[1];
 
     // Bursts presented on AW whose W beats are still owed. The counters follow
-    // axi_wready, so they sit on the free clock.
+    // the register slice, so they sit on the free clock.
     always @(posedge interior_clk) begin
         if (rst) begin
             wlen_write_ptr <= 4'd0;
@@ -317,7 +322,6 @@ module asp_axi (
         end
     end
 
-    // axi_wready only picks between two sums made from flops
     wire [4:0] wlen_count_kept = wlen_count + {4'd0, aw_load};
     wire [4:0] wlen_count_ended = wlen_count_kept - 5'd1;
 
@@ -357,7 +361,7 @@ module asp_axi (
         end else begin
             b_owed <= b_owed + {5'd0, aw_load} - {5'd0, bvalid_q};
             r_owed <= r_owed + (ar_load ? {6'd0, arq_head[43:40]} + 10'd1 : 10'd0) - {9'd0, rvalid_q};
-            quiesce_done_q <= quiesce & ~awvalid_q & ~w_owed & ~wvalid_q & (b_owed == 6'd0)
+            quiesce_done_q <= quiesce & ~awvalid_q & ~w_owed & ~slice_valid & ~wvalid_q & (b_owed == 6'd0)
                             & ~arvalid_q & (r_owed == 10'd0) & ~bvalid_q & ~rvalid_q;
         end
     end
@@ -394,29 +398,56 @@ module asp_axi (
         end
     end
 
-    // W port. During a quiesce every owed beat leaves with zero data and strobes.
+    // W register slice
+    // A beat leaves the W FIFO whenever the skid entry is empty, so the FIFO
+    // pointers, the burst counters and the credit follow flops only, and
+    // axi_wready reaches just the port registers and the skid valid bit. The
+    // skid data loads in every cycle in which the entry is empty, and only its
+    // valid bit decides whether it holds a beat.
+    (* keep *) wire [255:0] w_next_data = slice_valid ? slice_data : wfifo_head;
+    wire         w_next_last = slice_valid ? slice_last : w_end;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            slice_valid <= 1'b0;
+        end else if (slice_valid) begin
+            slice_valid <= ~w_free;
+        end else begin
+            slice_valid <= w_load & ~w_free;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (~slice_valid) begin
+            slice_data <= wfifo_head;
+            slice_last <= w_end;
+        end
+    end
+
+    // W port. A beat that is already presented keeps its strobes, and every
+    // beat presented during a quiesce has zero strobes, the skid beat included.
     always @(posedge clk) begin
         if (rst) begin
             wvalid_q <= 1'b0;
             wstrb_q  <= 32'd0;
             wlast_q  <= 1'b0;
-        end else if (w_load) begin
-            wvalid_q <= 1'b1;
-            wstrb_q  <= {32{~quiesce}};
-            wlast_q  <= w_end;
-        end else if (axi_wready) begin
-            wvalid_q <= 1'b0;
+        end else if (w_free) begin
+            wvalid_q <= slice_valid | w_load;
+            if (slice_valid | w_load) begin
+                wstrb_q <= {32{~quiesce}};
+                wlast_q <= w_next_last;
+            end
         end
     end
 
     // The W data register stays on the free clock with the other port
-    // registers, so it loads through multiplexers. It follows the FIFO head
-    // whenever it is free, so axi_wready is the only late term on its enable.
-    // Quiesce beats carry the head word under zero strobes.
+    // registers, so it loads through multiplexers. axi_wready drives only the
+    // last select, between the next beat and the presented one, and the keep
+    // attributes hold the two inputs of that select apart in synthesis.
+    (* keep *) wire [255:0] w_kept_data = wvalid_q ? wdata_q : w_next_data;
+
     always @(posedge clk) begin
-        if (w_free) begin
-            wdata_q <= wfifo_head;
-        end
+        wdata_q <= axi_wready ? w_next_data : w_kept_data;
     end
 
     // AR port

@@ -17,6 +17,8 @@ module asp_commit #(
     input              cfg_restart,
     input  [7:0]       adm_tag,
     output             adm_ok,
+    input  [7:0]       adm_next_tag,
+    output             adm_next_ok,
     input              adm_take,
     input              sect_valid,
     input              sect_wake,
@@ -33,8 +35,10 @@ module asp_commit #(
     output [3:0]       rd_valid,
     output [4*2-1:0]   rd_bank,
     output [4*8-1:0]   rd_row,
+    output [15:0]      rd_hit,
     output             wd_valid,
     output [4*3-1:0]   wd_src,
+    output [4*6-1:0]   wd_select,
     output [127:0]     wd_header,
     output             wd_push,
     input              wd_credit,
@@ -107,6 +111,20 @@ module asp_commit #(
         end
     endfunction
 
+    // Bit of a 256-entry vector picked by a tag given as two one-hot halves
+    function pick_tag;
+        input [255:0] bits;
+        input [15:0]  high;
+        input [15:0]  low;
+        integer       group;
+        begin
+            pick_tag = 1'b0;
+            for (group = 0; group < 16; group = group + 1) begin
+                pick_tag = pick_tag | (high[group] & (|(low & bits[16 * group +: 16])));
+            end
+        end
+    endfunction
+
     wire seq_clk;
 
     // State that the whole unit shares
@@ -116,7 +134,7 @@ module asp_commit #(
 
     reg  [3:0]       write_ptr;
     reg  [3:0]       prep_ptr;
-    reg  [3:0]       release_ptr;
+    reg  [7:0]       release_select;
     reg  [8*3-1:0]   close_ptr;
     wire [8*64-1:0]  entry_counts_bus;
     wire [8*8-1:0]   entry_closed_bus;
@@ -236,9 +254,9 @@ module asp_commit #(
         end
     end
 
-    wire [1:0] adm_state   = tag_state_bus[2 * adm_tag +: 2];
-    wire [1:0] free_state  = tag_state_bus[2 * free_tag +: 2];
-    wire       free_accept = free_valid & (free_state == TAG_COMMITTED);
+    wire [255:0] tag_idle;
+    wire [255:0] tag_freed;
+    wire [255:0] tag_free_taken;
 
     reg        commit_valid;
     reg  [7:0] commit_tag;
@@ -247,16 +265,31 @@ module asp_commit #(
     reg        reclaim_valid;
     reg  [7:0] reclaim_tag;
 
-    // Both handshakes stay closed while the unit is in reset
-    assign adm_ok   = cfg_enable & (adm_state == TAG_IDLE) & ~rst;
-    assign rq_state = tag_state_bus[2 * rq_tag +: 2];
-    assign rq_error = tag_error_bus[rq_tag];
+    // Tag lookups
+    // Each looked-up tag is decoded into two one-hot halves, and the picked
+    // bit is reduced by AND-OR trees, so that no tag bit drives more than 16
+    // gates across the tag array. The keep attributes hold the decoded halves
+    // apart in synthesis.
+    (* keep *) wire [15:0] adm_high = 16'd1 << adm_tag[7:4];
+    (* keep *) wire [15:0] adm_low = 16'd1 << adm_tag[3:0];
+    (* keep *) wire [15:0] adm_next_high = 16'd1 << adm_next_tag[7:4];
+    (* keep *) wire [15:0] adm_next_low = 16'd1 << adm_next_tag[3:0];
+    (* keep *) wire [15:0] rq_high = 16'd1 << rq_tag[7:4];
+    (* keep *) wire [15:0] rq_low = 16'd1 << rq_tag[3:0];
+    (* keep *) wire [15:0] free_high = {16{free_valid}} & (16'd1 << free_tag[7:4]);
+    (* keep *) wire [15:0] free_low = 16'd1 << free_tag[3:0];
+    wire [255:0] tag_state_low;
+    wire [255:0] tag_state_high;
+
+    assign rq_state = {pick_tag(tag_state_high, rq_high, rq_low), pick_tag(tag_state_low, rq_high, rq_low)};
+    assign rq_error = pick_tag(tag_error_bus, rq_high, rq_low);
 
     generate
         for (t = 0; t < 256; t = t + 1) begin : tag
             localparam [7:0] TAG = t;
             reg [1:0] state;
             reg       error;
+            wire      free_hit = free_high[t / 16] & free_low[t % 16] & (state == TAG_COMMITTED);
 
             always @(posedge tag_clk) begin
                 if (tag_rst) begin
@@ -267,7 +300,7 @@ module asp_commit #(
                         state <= TAG_INFLIGHT;
                     end else if (commit_valid && commit_tag == TAG) begin
                         state <= TAG_COMMITTED;
-                    end else if (free_valid && free_tag == TAG && state == TAG_COMMITTED) begin
+                    end else if (free_hit) begin
                         state <= TAG_FREED;
                     end else if (reclaim_valid && reclaim_tag == TAG) begin
                         state <= TAG_IDLE;
@@ -282,9 +315,37 @@ module asp_commit #(
             end
 
             assign tag_state_bus[2 * t +: 2] = state;
+            assign tag_state_low[t] = tag_state_bus[2 * t];
+            assign tag_state_high[t] = tag_state_bus[2 * t + 1];
             assign tag_error_bus[t] = error;
+            assign tag_idle[t] = (state == TAG_IDLE);
+            assign tag_freed[t] = (state == TAG_FREED);
+            assign tag_free_taken[t] = free_hit;
         end
     endgenerate
+
+    // Admission lookups
+    // Ingress asks for the tag in its output register and the tag in its head
+    // register, and both answers are registered, so that the 256-entry lookup
+    // has a cycle of its own. A tag taken in the cycle of the lookup reads as
+    // busy, because its state turns INFLIGHT only at the end of that cycle.
+    // Every tag is IDLE in reset, which is the answer that reset gives.
+    reg adm_idle_q;
+    reg adm_next_idle_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            adm_idle_q      <= 1'b1;
+            adm_next_idle_q <= 1'b1;
+        end else begin
+            adm_idle_q      <= pick_tag(tag_idle, adm_high, adm_low) & ~(take_q & (take_tag_q == adm_tag));
+            adm_next_idle_q <= pick_tag(tag_idle, adm_next_high, adm_next_low) & ~(take_q & (take_tag_q == adm_next_tag));
+        end
+    end
+
+    // Both handshakes stay closed while the unit is in reset
+    assign adm_ok      = cfg_enable & adm_idle_q & ~rst;
+    assign adm_next_ok = cfg_enable & adm_next_idle_q & ~rst;
 
     always @(posedge seq_clk) begin
         if (rst) begin
@@ -295,18 +356,37 @@ module asp_commit #(
     end
 
     // Dropped frees
-    reg       free_drop_q;
-    reg [7:0] free_drop_tag_q;
+    // A free is dropped when no tag takes it. The check is split over two
+    // cycles: the first registers whether a tag of each group of 16 took the
+    // free, the second ORs the groups. The check runs on the free clock, so
+    // that it needs no term in the gate enable.
+    reg        free_check_valid;
+    reg [7:0]  free_check_tag;
+    reg [15:0] free_check_taken;
+    reg        free_drop_q;
+    reg [7:0]  free_drop_tag_q;
+    integer    free_group;
 
-    always @(posedge seq_clk) begin
+    always @(posedge clk) begin
         if (rst) begin
-            free_drop_q     <= 1'b0;
-            free_drop_tag_q <= 8'd0;
+            free_check_valid <= 1'b0;
+            free_drop_q      <= 1'b0;
+            free_drop_tag_q  <= 8'd0;
         end else begin
-            free_drop_q <= free_valid & ~free_accept;
-            if (free_valid & ~free_accept) begin
-                free_drop_tag_q <= free_tag;
+            free_check_valid <= free_valid;
+            free_drop_q      <= free_check_valid & ~(|free_check_taken);
+            if (free_check_valid & ~(|free_check_taken)) begin
+                free_drop_tag_q <= free_check_tag;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (free_group = 0; free_group < 16; free_group = free_group + 1) begin
+            free_check_taken[free_group] <= |tag_free_taken[16 * free_group +: 16];
+        end
+        if (free_valid) begin
+            free_check_tag <= free_tag;
         end
     end
 
@@ -317,7 +397,6 @@ module asp_commit #(
 
     wire [2:0] write_index   = write_ptr[2:0];
     wire [2:0] prep_index    = prep_ptr[2:0];
-    wire [2:0] release_index = release_ptr[2:0];
     reg  [3:0] queue_count;
     wire       sect_take;
     wire       release_take;
@@ -419,10 +498,10 @@ module asp_commit #(
 
     always @(posedge seq_clk) begin
         if (rst) begin
-            write_ptr   <= 4'd0;
-            prep_ptr    <= 4'd0;
-            release_ptr <= 4'd0;
-            queue_count <= 4'd0;
+            write_ptr      <= 4'd0;
+            prep_ptr       <= 4'd0;
+            release_select <= 8'd1;
+            queue_count    <= 4'd0;
         end else begin
             queue_count <= queue_count + {3'd0, sect_take} - {3'd0, release_take};
             if (sect_take) begin
@@ -432,7 +511,7 @@ module asp_commit #(
                 prep_ptr <= prep_ptr + 4'd1;
             end
             if (release_take) begin
-                release_ptr <= release_ptr + 4'd1;
+                release_select <= {release_select[6:0], release_select[7]};
             end
         end
     end
@@ -1014,10 +1093,14 @@ module asp_commit #(
         end
     end
 
-    // Read request registers, edge 0 of the drain pipeline
+    // Read request registers, edge 0 of the drain pipeline. The bank of each
+    // read is also registered one-hot, so that the staging store can block a
+    // picked write without a decode of its own.
     reg  [3:0]     rd_valid_q;
     reg  [4*2-1:0] rd_bank_q;
     reg  [4*8-1:0] rd_row_q;
+    reg  [15:0]    rd_hit_q;
+    integer        hit_quad;
     reg  [3:0]     quad_read;
     reg  [4*2-1:0] quad_bank;
     reg  [4*8-1:0] quad_row;
@@ -1045,16 +1128,21 @@ module asp_commit #(
             rd_valid_q <= 4'd0;
             rd_bank_q  <= 8'd0;
             rd_row_q   <= 32'd0;
+            rd_hit_q   <= 16'd0;
         end else begin
             rd_valid_q <= quad_read;
             rd_bank_q  <= quad_bank;
             rd_row_q   <= quad_row;
+            for (hit_quad = 0; hit_quad < 4; hit_quad = hit_quad + 1) begin
+                rd_hit_q[4 * hit_quad +: 4] <= {4{quad_read[hit_quad]}} & (4'd1 << quad_bank[2 * hit_quad +: 2]);
+            end
         end
     end
 
     assign rd_valid = rd_valid_q;
     assign rd_bank  = rd_bank_q;
     assign rd_row   = rd_row_q;
+    assign rd_hit   = rd_hit_q;
 
     // Write-data controls follow the read by three cycles, so they meet the
     // quad registers in the cycle the AXI write-data register samples them.
@@ -1097,8 +1185,24 @@ module asp_commit #(
         header_q <= header_pending;
     end
 
+    // Each word slot's source is also decoded a cycle early into a one-hot
+    // select, so that the 64-bit multiplexers of the write-data register
+    // start at flops.
+    reg     [4*6-1:0] wd_select_q;
+    integer           select_slot;
+    integer           select_source;
+
+    always @(posedge seq_clk) begin
+        for (select_slot = 0; select_slot < 4; select_slot = select_slot + 1) begin
+            for (select_source = 0; select_source < 6; select_source = select_source + 1) begin
+                wd_select_q[6 * select_slot + select_source] <= delay[2 * 15 + 1 + 3 * select_slot +: 3] == select_source[2:0];
+            end
+        end
+    end
+
     assign wd_valid  = delay[3 * 15];
     assign wd_src    = delay[3 * 15 + 1 +: 12];
+    assign wd_select = wd_select_q;
     assign wd_push   = delay[3 * 15 + 13];
     assign wd_header = header_q;
 
@@ -1115,9 +1219,33 @@ module asp_commit #(
     reg  [12:0] commit_length;
     reg  [22:0] error_offset;
 
-    wire [7:0]  release_beats  = entry_beats_bus[8 * release_index +: 8];
-    wire [22:0] release_offset = entry_offset_bus[23 * release_index +: 23];
-    wire [12:0] chunk_sum      = (chunk_open ? chunk_length : 13'd0) + {5'd0, release_beats};
+    // The entry that the next B response releases, selected by a one-hot
+    // pointer, because the select fans out to about a hundred bits.
+    reg  [63:0] release_counts;
+    reg  [7:0]  release_tag;
+    reg  [7:0]  release_beats;
+    reg  [22:0] release_offset;
+    reg         release_last;
+    integer     release_entry;
+
+    always @* begin
+        release_counts = 64'd0;
+        release_tag    = 8'd0;
+        release_beats  = 8'd0;
+        release_offset = 23'd0;
+        release_last   = 1'b0;
+        for (release_entry = 0; release_entry < 8; release_entry = release_entry + 1) begin
+            if (release_select[release_entry]) begin
+                release_counts = release_counts | entry_counts_bus[64 * release_entry +: 64];
+                release_tag    = release_tag | entry_tag_bus[8 * release_entry +: 8];
+                release_beats  = release_beats | entry_beats_bus[8 * release_entry +: 8];
+                release_offset = release_offset | entry_offset_bus[23 * release_entry +: 23];
+                release_last   = release_last | entry_last_bus[release_entry];
+            end
+        end
+    end
+
+    wire [12:0] chunk_sum = (chunk_open ? chunk_length : 13'd0) + {5'd0, release_beats};
 
     assign release_take = b_valid & burst_ends;
 
@@ -1129,19 +1257,19 @@ module asp_commit #(
             error_valid  <= 1'b0;
         end else begin
             release_q    <= release_take;
-            commit_valid <= release_take & entry_last_bus[release_index];
+            commit_valid <= release_take & release_last;
             error_valid  <= b_valid & b_error;
             if (release_take) begin
-                chunk_open <= ~entry_last_bus[release_index];
+                chunk_open <= ~release_last;
             end
         end
     end
 
     always @(posedge seq_clk) begin
         if (release_take) begin
-            release_count_q <= entry_counts_bus[64 * release_index +: 64];
+            release_count_q <= release_counts;
             chunk_length    <= chunk_sum;
-            commit_tag      <= entry_tag_bus[8 * release_index +: 8];
+            commit_tag      <= release_tag;
             commit_length   <= chunk_sum;
             commit_offset   <= chunk_open ? chunk_offset : release_offset;
             if (!chunk_open) begin
@@ -1149,7 +1277,7 @@ module asp_commit #(
             end
         end
         if (b_valid && b_error) begin
-            error_tag    <= entry_tag_bus[8 * release_index +: 8];
+            error_tag    <= release_tag;
             error_offset <= burst_head[22:0];
         end
     end
@@ -1194,7 +1322,9 @@ module asp_commit #(
     reg  [7:0]  tail_tag;
     reg  [22:0] tail;
     reg  [23:0] tail_sum;
-    wire        tail_freed = tail_valid & (tag_state_bus[2 * tail_tag +: 2] == TAG_FREED);
+    reg         tail_freed_q;
+    reg         tail_moved;
+    wire        tail_freed = tail_valid & tail_freed_q & ~tail_moved;
     wire        tail_newest = newest_valid & (tail_tag == newest_tag);
     wire        tail_try = (tail_state == TAIL_IDLE) & tail_freed & ~commit_valid;
     wire        tail_read = tail_try & ~tail_newest;
@@ -1271,6 +1401,22 @@ module asp_commit #(
     // Tail walk over freed chunks
 
     wire [23:0] ring_beats = {1'b0, cfg_ring_pages, 7'd0};
+    wire        tail_load = (tail_state == TAIL_READ) | (commit_valid & ~tail_valid);
+    (* keep *) wire [15:0] tail_high = 16'd1 << tail_tag[7:4];
+    (* keep *) wire [15:0] tail_low = 16'd1 << tail_tag[3:0];
+
+    // The state of the tail's tag is looked up a cycle ahead. In the cycle
+    // after the tail tag loads, the lookup still names the old tag, so it is
+    // ignored.
+    always @(posedge seq_clk) begin
+        if (rst) begin
+            tail_freed_q <= 1'b0;
+            tail_moved   <= 1'b0;
+        end else begin
+            tail_freed_q <= pick_tag(tag_freed, tail_high, tail_low);
+            tail_moved   <= tail_load;
+        end
+    end
 
     always @(posedge seq_clk) begin
         if (rst) begin

@@ -1,8 +1,9 @@
 // Ingress: the west-edge skid register, meshlet admission and section framing.
 // Vectors land in a head register with one skid entry behind it, so ing_ready
-// can be registered. A head vector that opens a meshlet waits until commit
-// admits its tag. Vertex and attribute counters then mark section boundaries
-// (vertex 0 and 128) and the last vector of each attribute and of the meshlet.
+// can be registered. Vertex and attribute counters mark section boundaries
+// (vertex 0 and 128) and the last vector of each attribute and of the meshlet
+// as vectors move into the output register, where the first vector of a
+// meshlet waits until commit admits its tag.
 module asp_ingress (
     input          clk,
     input          rst,
@@ -16,6 +17,8 @@ module asp_ingress (
     input          ing_last_attr,
     output [7:0]   adm_tag,
     input          adm_ok,
+    output [7:0]   adm_next_tag,
+    input          adm_next_ok,
     output         adm_take,
     output         sect_valid,
     output         sect_wake,
@@ -54,8 +57,6 @@ module asp_ingress (
     reg [3:0]   attr_count;
     reg [7:0]   meshlet_tag;
     reg [3:0]   attr_index;
-    reg         admitted;
-    reg [7:0]   admitted_tag;
 
     // Output register
     reg         out_valid;
@@ -67,28 +68,35 @@ module asp_ingress (
     reg         out_high;
     reg [6:0]   out_count_m1;
     reg         out_chunk_last;
-
-    wire out_take = out_valid & lane_ready & (~out_last | sect_ready);
-    wire out_room = ~out_valid | out_take;
+    reg         out_open;
+    reg         out_fresh;
+    reg         hold_tag;
 
     // Admission
-    // Commit marks a tag in flight one cycle after adm_take, so a meshlet with
-    // the tag just admitted is held for that cycle to avoid a second admission.
-    wire hold_tag = admitted & (admitted_tag == head_meshlet);
-    wire admit = adm_ok & ~hold_tag;
-    wire pop = head_valid & out_room & (in_meshlet | admit);
+    // Commit answers a cycle after it is asked, so it is asked about the tag
+    // in the output register and the tag in the head register, and the answer
+    // for the head counts when the head has just moved into the output
+    // register. Commit marks a tag in flight two cycles after adm_take, so a
+    // meshlet right behind one with the same tag is held for the first of
+    // them, and commit's own answer covers the second.
+    wire adm_answer = out_fresh ? adm_next_ok : adm_ok;
+    wire out_admit = ~out_open | (adm_answer & ~hold_tag);
+    wire out_take = out_valid & out_admit & lane_ready & (~out_last | sect_ready);
+    wire out_room = ~out_valid | out_take;
+    wire pop = head_valid & out_room;
     wire push = ing_valid & ready;
 
-    assign adm_tag  = head_meshlet;
-    assign adm_take = pop & ~in_meshlet;
+    assign adm_tag      = out_tag;
+    assign adm_next_tag = head_meshlet;
+    assign adm_take     = out_take & out_open;
 
     always @(posedge clk) begin
         if (rst) begin
-            admitted     <= 1'b0;
-            admitted_tag <= 8'd0;
+            out_fresh <= 1'b0;
+            hold_tag  <= 1'b0;
         end else begin
-            admitted     <= adm_take;
-            admitted_tag <= head_meshlet;
+            out_fresh <= out_room;
+            hold_tag  <= adm_take & (head_meshlet == out_tag);
         end
     end
 
@@ -168,8 +176,9 @@ module asp_ingress (
     end
 
     // Lane and section outputs
-    // The last flag sits on the free clock with the valid bit, because it
-    // feeds the enable of the gate that clocks the rest of the register.
+    // The last and open flags sit on the free clock with the valid bit,
+    // because they feed the enable of the gate that clocks the rest of the
+    // register.
     always @(posedge clk) begin
         if (rst)
             out_valid <= 1'b0;
@@ -178,8 +187,10 @@ module asp_ingress (
     end
 
     always @(posedge clk) begin
-        if (out_room)
+        if (out_room) begin
             out_last <= section_end;
+            out_open <= ~in_meshlet;
+        end
     end
 
     // The output register loads through a clock gate rather than hold
@@ -205,11 +216,11 @@ module asp_ingress (
 
     // The section descriptor goes with its last vector, so each side of that
     // transfer is offered only when the other side is ready.
-    assign lane_valid    = out_valid & (~out_last | sect_ready);
+    assign lane_valid    = out_valid & out_admit & (~out_last | sect_ready);
     assign lane_data     = out_data;
     assign lane_first    = out_first;
     assign lane_last     = out_last;
-    assign sect_valid    = out_valid & out_last & lane_ready;
+    assign sect_valid    = out_valid & out_admit & out_last & lane_ready;
     assign sect_wake     = out_valid & out_last;
     assign sect_tag      = out_tag;
     assign sect_attr     = out_attr;

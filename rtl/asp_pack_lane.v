@@ -306,9 +306,18 @@ module asp_pack_lane #(
     reg  [1:0]      out_write;
     reg  [1:0]      out_read;
 
+    // The grant arrives late from the staging store, so the occupancy and
+    // the flags it moves are formed for both outcomes and the grant picks one.
+    // The keep attributes hold the two outcomes apart in synthesis, so that
+    // the grant stays the last select.
     wire [1:0] out_write_next = out_write + 2'd1;
     wire       out_pop = wr_grant & word_ready;
-    wire [2:0] out_used_next = out_used + (merge_go ? push_count : 3'd0) - {2'd0, out_pop};
+    (* keep *) wire [2:0] out_used_kept = out_used + (merge_go ? push_count : 3'd0);
+    (* keep *) wire [2:0] out_used_taken = out_used_kept - 3'd1;
+    (* keep *) wire [2:0] out_flags_kept = {out_used_kept != 3'd0, out_used_kept <= 3'd3, out_used_kept <= 3'd2};
+    (* keep *) wire [2:0] out_flags_taken = {out_used_taken != 3'd0, out_used_taken <= 3'd3, out_used_taken <= 3'd2};
+    wire [2:0] out_used_next = out_pop ? out_used_taken : out_used_kept;
+    wire [2:0] out_flags_next = out_pop ? out_flags_taken : out_flags_kept;
 
     // Free entries take the merged words in every cycle, and only merge_go
     // makes them count. This keeps the merge enable off the FIFO data path,
@@ -363,8 +372,8 @@ module asp_pack_lane #(
             out_room_one <= 1'b0;
             out_room_two <= 1'b0;
         end else begin
-            out_room_one <= out_used_next <= 3'd3;
-            out_room_two <= out_used_next <= 3'd2;
+            out_room_one <= out_flags_next[1];
+            out_room_two <= out_flags_next[0];
         end
     end
 
@@ -373,7 +382,7 @@ module asp_pack_lane #(
         if (rst)
             word_ready <= 1'b0;
         else
-            word_ready <= out_used_next != 3'd0;
+            word_ready <= out_flags_next[2];
     end
 
     assign wr_valid = word_ready;
@@ -384,8 +393,9 @@ module asp_pack_lane #(
     reg [6:0] closing_count;
     reg [6:0] granted_words;
 
-    wire [6:0] granted_next = granted_words + 7'd1;
-    wire       close_now = out_pop & out_last_bus[out_read];
+    (* keep *) wire [6:0] granted_next = granted_words + 7'd1;
+    wire       head_last = out_last_bus[out_read];
+    wire       close_now = out_pop & head_last;
 
     always @(posedge lane_clk) begin
         if (rst) begin
@@ -394,7 +404,7 @@ module asp_pack_lane #(
         end else begin
             closing <= close_now;
             if (out_pop)
-                granted_words <= close_now ? 7'd0 : granted_next;
+                granted_words <= head_last ? 7'd0 : granted_next;
         end
     end
 

@@ -237,7 +237,22 @@ module asp_refetch #(
         end
     end
 
-    assign rq_tag = queue_tag[queue_head];
+    // The head's tag has a register of its own, so that the tag lookup in the
+    // sequencer starts at a flop. It follows the queue head, or takes the new
+    // request when that lands in an empty queue.
+    reg  [7:0] head_tag;
+    wire [1:0] head_next = queue_head + {1'b0, queue_pop};
+    wire       queue_left = queue_count != {2'b00, queue_pop};
+
+    always @(posedge unit_clk) begin
+        if (queue_left) begin
+            head_tag <= queue_tag[head_next];
+        end else begin
+            head_tag <= req_hold_tag;
+        end
+    end
+
+    assign rq_tag = head_tag;
 
     // Free port
     // A free waits in its buffer while a refetch of the same tag is held at
@@ -653,27 +668,36 @@ module asp_refetch #(
     // R writes take all four banks and always win, then the header read,
     // then the eight lane streams by a priority that rotates every cycle.
 
-    // Lowest set bit
-    function [7:0] first_one;
-        input [7:0] request;
-        integer     n;
-        begin
-            for (n = 0; n < 8; n = n + 1) begin
-                first_one[n] = request[n] & ~(|(request & ((8'd1 << n) - 8'd1)));
+    // First request at or above the rotate position, else the lowest. The
+    // mask of those positions is kept in flops beside the rotate count, and
+    // from it each pair of requesters gets a flag that says which goes first
+    // (bit 8n+m set when requester m goes before n). The keep attribute holds
+    // the flags apart in synthesis, so that each pick is two gates deep after
+    // the requests.
+    (* keep *) wire [63:0] ahead;
+
+    generate
+        for (l = 0; l < 8; l = l + 1) begin : order
+            for (b = 0; b < 8; b = b + 1) begin : rival
+                if (b < l) begin : lower
+                    assign ahead[8 * l + b] = rotate_mask[b] | ~rotate_mask[l];
+                end else if (b > l) begin : upper
+                    assign ahead[8 * l + b] = rotate_mask[b] & ~rotate_mask[l];
+                end else begin : self
+                    assign ahead[8 * l + b] = 1'b0;
+                end
             end
         end
-    endfunction
+    endgenerate
 
-    // First request at or above the rotate position, else the lowest. The
-    // mask of those positions is kept in flops beside the rotate count, so the
-    // pick starts from flops.
     function [7:0] rotate_pick;
-        input [7:0] request;
-        input [7:0] first_mask;
-        reg   [7:0] upper;
+        input [7:0]  request;
+        input [63:0] first;
+        integer      n;
         begin
-            upper = request & first_mask;
-            rotate_pick = first_one((upper != 8'd0) ? upper : request);
+            for (n = 0; n < 8; n = n + 1) begin
+                rotate_pick[n] = request[n] & ~(|(request & first[8 * n +: 8]));
+            end
         end
     endfunction
 
@@ -703,7 +727,7 @@ module asp_refetch #(
                 assign candidates[l] = lane_request[l] & (lane_bank[2 * l +: 2] == b);
             end
 
-            assign grant = (landing_write | header_here) ? 8'd0 : rotate_pick(candidates, rotate_mask);
+            assign grant = (landing_write | header_here) ? 8'd0 : rotate_pick(candidates, ahead);
             assign bank_grant[8 * b +: 8] = grant;
 
             always @* begin
@@ -787,7 +811,13 @@ module asp_refetch #(
     wire        vertex_last = assemble_index == entry_count_m1[assemble_slot];
     wire        beat_last = assemble_high & vertex_last & entry_last[assemble_slot];
     wire        beat_valid = assemble_error | assemble_data | (state == STATE_BEAT);
-    wire [7:0]  beat_vertex = entry_first[assemble_slot] + {1'b0, assemble_index};
+
+    // The vertex number is counted beside the index, so that no adder sits
+    // in front of the output register. A section's first vertex is read from
+    // its entry, which may still be unwritten when the section before ends.
+    reg         assemble_start;
+    reg  [7:0]  assemble_vertex;
+    wire [7:0]  beat_vertex = assemble_start ? entry_first[assemble_slot] : assemble_vertex;
     reg  [151:0] beat_payload;
 
     always @* begin
@@ -809,6 +839,7 @@ module asp_refetch #(
             assemble_index   <= 7'd0;
             assemble_high    <= 1'b0;
             assemble_done    <= 1'b0;
+            assemble_start   <= 1'b1;
         end else if (beat_fire & assemble_error) begin
             assemble_done <= 1'b1;
         end else if (lane_pop) begin
@@ -817,9 +848,17 @@ module asp_refetch #(
                 assemble_index   <= 7'd0;
                 assemble_pointer <= assemble_pointer + 2'd1;
                 assemble_done    <= entry_last[assemble_slot];
+                assemble_start   <= 1'b1;
             end else if (assemble_high) begin
                 assemble_index <= assemble_index + 7'd1;
+                assemble_start <= 1'b0;
             end
+        end
+    end
+
+    always @(posedge unit_clk) begin
+        if (lane_pop & assemble_high) begin
+            assemble_vertex <= beat_vertex + 8'd1;
         end
     end
 

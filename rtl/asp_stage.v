@@ -19,10 +19,12 @@ module asp_stage (
     input  [3:0]       rd_valid,
     input  [4*2-1:0]   rd_bank,
     input  [4*8-1:0]   rd_row,
+    input  [15:0]      rd_hit,
     output [4*64-1:0]  rd_quad_data
 );
 
     genvar k;
+    genvar m;
     genvar b;
     genvar q;
 
@@ -42,7 +44,7 @@ module asp_stage (
 
     // Bank requests
     wire [15:0]      read_hit;
-    wire [16*8-1:0]  bank_pick;
+    wire [7:0]       lane_wins;
     wire [15:0]      bank_request;
     wire [15:0]      bank_write;
     wire [15:0]      bank_ce;
@@ -95,14 +97,8 @@ module asp_stage (
         end
     endgenerate
 
-    // Drain reads by bank
-    generate
-        for (q = 0; q < 4; q = q + 1) begin : read_decode
-            for (b = 0; b < 4; b = b + 1) begin : member
-                assign read_hit[4 * q + b] = rd_valid[q] & (rd_bank[2 * q +: 2] == b[1:0]);
-            end
-        end
-    endgenerate
+    // Drain reads by bank, decoded by the sequencer
+    assign read_hit = rd_hit;
 
     // Lane targets, held counts and picks
     generate
@@ -117,7 +113,6 @@ module asp_stage (
             wire [9:0]  released;
             wire [9:0]  held_next;
             wire        limit_near;
-            wire [15:0] lane_pick;
             wire        word_clk;
             reg  [63:0] word;
             reg  [8:0]  next_word;
@@ -150,10 +145,6 @@ module asp_stage (
 
             always @(posedge word_clk) begin
                 word <= wr_data[64 * k +: 64];
-            end
-
-            for (b = 0; b < 16; b = b + 1) begin : pick
-                assign lane_pick[b] = bank_pick[8 * b + k];
             end
 
             // The place of the word after the head is kept ready, so a grant
@@ -190,6 +181,12 @@ module asp_stage (
             assign held_next = held_count + {9'd0, grant_q} - released;
             assign limit_near = grant_q ? (held_count == 10'd510) : (held_count == 10'd511);
 
+            // The grant arrives late, behind the drain read, so the limit flag
+            // is formed for both outcomes and the grant picks one. The keep
+            // attribute holds the pair apart in synthesis.
+            (* keep *) wire [1:0] limit_choice = {(released == 10'd0) & (at_limit | limit_near),
+                                                  (released == 10'd0) & at_limit};
+
             always @(posedge stage_clk) begin
                 if (rst) begin
                     held_count <= 10'd0;
@@ -201,8 +198,8 @@ module asp_stage (
                 end else begin
                     held_count <= held_next;
                     grant_q    <= wr_grant[k];
-                    at_limit   <= (released == 10'd0) & (at_limit | (wr_grant[k] & limit_near));
-                    picked     <= |lane_pick;
+                    at_limit   <= limit_choice[wr_grant[k]];
+                    picked     <= lane_wins[k];
                     if (wr_grant[k]) begin
                         target     <= next_target;
                         target_row <= next_row;
@@ -244,11 +241,28 @@ module asp_stage (
         end
     end
 
-    // Write crossbar and bank requests. The pick leaves out the drain read,
-    // which only blocks the picked write, so the read stays off the select.
+    // Picks. A lane targets exactly one bank, so each lane is compared with
+    // the lanes that target the same bank, and the bank's pick is the winner
+    // among them. This keeps the late word-ready flags off the sixteen bank
+    // arbiters. The pick leaves out the drain read, which only blocks the
+    // picked write, so the read stays off the select.
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : contest
+            wire [7:0] ahead;
+
+            for (m = 0; m < 8; m = m + 1) begin : rival
+                wire same_bank = |(lane_target[16 * k +: 16] & lane_target[16 * m +: 16]);
+
+                assign ahead[m] = lane_eligible[m] & same_bank & rival_first[8 * k + m];
+            end
+
+            assign lane_wins[k] = lane_eligible[k] & ~(|ahead);
+        end
+    endgenerate
+
+    // Write crossbar and bank requests
     generate
         for (b = 0; b < 16; b = b + 1) begin : bank
-            wire [7:0]  request;
             wire [7:0]  pick;
             reg  [7:0]  write_select;
             reg  [7:0]  write_addr;
@@ -256,11 +270,8 @@ module asp_stage (
             integer     i;
 
             for (k = 0; k < 8; k = k + 1) begin : select
-                assign request[k] = lane_eligible[k] & lane_target[16 * k + b];
-                assign pick[k] = request[k] & ~|(request & rival_first[8 * k +: 8]);
+                assign pick[k] = lane_wins[k] & lane_target[16 * k + b];
             end
-
-            assign bank_pick[8 * b +: 8] = pick;
 
             always @(posedge pair_clk[b / 2]) begin
                 if (pair_rst[b / 2]) begin

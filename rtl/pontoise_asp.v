@@ -180,6 +180,8 @@ module pontoise_asp #(
     // ingress to lanes and sequencer
     wire [7:0]   adm_tag;
     wire         adm_ok;
+    wire [7:0]   adm_next_tag;
+    wire         adm_next_ok;
     wire         adm_take;
     wire         sect_valid;
     wire         sect_wake;
@@ -210,9 +212,11 @@ module pontoise_asp #(
     wire [3:0]     rd_valid;
     wire [4*2-1:0] rd_bank;
     wire [4*8-1:0] rd_row;
+    wire [15:0]    rd_hit;
     wire [4*64-1:0] rd_quad_data;
     wire           wd_valid;
     wire [4*3-1:0] wd_src;
+    wire [4*6-1:0] wd_select;
     wire [127:0]   wd_header;
     wire           wd_push;
     wire           wd_credit;
@@ -259,6 +263,8 @@ module pontoise_asp #(
         .ing_last_attr   (ing_last_attr),
         .adm_tag         (adm_tag),
         .adm_ok          (adm_ok),
+        .adm_next_tag    (adm_next_tag),
+        .adm_next_ok     (adm_next_ok),
         .adm_take        (adm_take),
         .sect_valid      (sect_valid),
         .sect_wake       (sect_wake),
@@ -318,6 +324,7 @@ module pontoise_asp #(
         .rd_valid      (rd_valid),
         .rd_bank       (rd_bank),
         .rd_row        (rd_row),
+        .rd_hit        (rd_hit),
         .rd_quad_data  (rd_quad_data)
     );
 
@@ -335,6 +342,8 @@ module pontoise_asp #(
         .cfg_restart      (cfg_restart),
         .adm_tag          (adm_tag),
         .adm_ok           (adm_ok),
+        .adm_next_tag     (adm_next_tag),
+        .adm_next_ok      (adm_next_ok),
         .adm_take         (adm_take),
         .sect_valid       (sect_valid),
         .sect_wake        (sect_wake),
@@ -351,8 +360,10 @@ module pontoise_asp #(
         .rd_valid         (rd_valid),
         .rd_bank          (rd_bank),
         .rd_row           (rd_row),
+        .rd_hit           (rd_hit),
         .wd_valid         (wd_valid),
         .wd_src           (wd_src),
+        .wd_select        (wd_select),
         .wd_header        (wd_header),
         .wd_push          (wd_push),
         .wd_credit        (wd_credit),
@@ -395,6 +406,7 @@ module pontoise_asp #(
         .rd_quad_data (rd_quad_data),
         .wd_valid     (wd_valid),
         .wd_src       (wd_src),
+        .wd_select    (wd_select),
         .wd_header    (wd_header),
         .wd_push      (wd_push),
         .wd_credit    (wd_credit),

@@ -218,3 +218,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 34,662 (tree stage)
      - ``clone_rtl_grt.rst``
+   * - synthesis of the setup-family RTL merged onto the RTL with cluster gates and reset copies
+     - 4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30,169
+     - ``setup_families_rtl.rst``

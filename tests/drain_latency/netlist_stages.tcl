@@ -93,7 +93,7 @@ proc deepest {pins stage_var} {
 }
 
 # Read request flops and write-data register
-set requests [get_cells -quiet -filter "ref_name =~ *DF*" {u_commit.rd_valid_q* u_commit.rd_bank_q* u_commit.rd_row_q*}]
+set requests [get_cells -quiet -filter "ref_name =~ *DF*" {u_commit.rd_valid_q* u_commit.rd_bank_q* u_commit.rd_row_q* u_commit.rd_hit_q*}]
 set word_register [get_cells -quiet -filter "ref_name =~ *DF*" {u_axi.word*.data*}]
 set word_inputs {}
 foreach pin [get_pins -of_objects $word_register -filter "direction == input"] {
@@ -102,8 +102,8 @@ foreach pin [get_pins -of_objects $word_register -filter "direction == input"] {
     }
 }
 puts "[llength $requests] read request flops, [llength $word_register] write-data flops"
-if {[llength $requests] != 44 || [llength $word_register] != 256} {
-    puts "FAIL: expected 44 read request flops (4 quads x valid, bank, row) and 256 write-data flops"
+if {[llength $requests] != 60 || [llength $word_register] != 256} {
+    puts "FAIL: expected 60 read request flops (4 quads x valid, bank, row, and a bank hit for each of 16 banks) and 256 write-data flops"
     finish 0 1
 }
 

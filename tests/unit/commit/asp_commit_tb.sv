@@ -34,6 +34,7 @@ module asp_commit_tb;
     logic         cfg_restart = 1'b0;
     logic [7:0]   adm_tag = '0;
     wire          adm_ok;
+    wire          adm_next_ok;
     logic         adm_take = 1'b0;
     logic         sect_valid = 1'b0;
     wire          sect_ready;
@@ -49,9 +50,11 @@ module asp_commit_tb;
     wire [3:0]    rd_valid;
     wire [7:0]    rd_bank;
     wire [31:0]   rd_row;
+    wire [15:0]   rd_hit;
     logic [255:0] rd_quad_data = '0;
     wire          wd_valid;
     wire [11:0]   wd_src;
+    wire [23:0]   wd_select;
     wire [127:0]  wd_header;
     wire          wd_push;
     wire          wd_credit;
@@ -152,6 +155,8 @@ module asp_commit_tb;
         .cfg_restart      (cfg_restart),
         .adm_tag          (adm_tag),
         .adm_ok           (adm_ok),
+        .adm_next_tag     (adm_tag),
+        .adm_next_ok      (adm_next_ok),
         .adm_take         (adm_take),
         .sect_valid       (sect_valid),
         .sect_wake        (sect_valid),
@@ -168,8 +173,10 @@ module asp_commit_tb;
         .rd_valid         (rd_valid),
         .rd_bank          (rd_bank),
         .rd_row           (rd_row),
+        .rd_hit           (rd_hit),
         .wd_valid         (wd_valid),
         .wd_src           (wd_src),
+        .wd_select        (wd_select),
         .wd_header        (wd_header),
         .wd_push          (wd_push),
         .wd_credit        (wd_credit),
@@ -211,6 +218,7 @@ module asp_commit_tb;
         .rd_quad_data (rd_quad_data),
         .wd_valid     (wd_valid),
         .wd_src       (wd_src),
+        .wd_select    (wd_select),
         .wd_header    (wd_header),
         .wd_push      (wd_push),
         .wd_credit    (wd_credit),
@@ -339,6 +347,19 @@ module asp_commit_tb;
     logic [7:0]  stage_bank_2;
     logic [31:0] stage_row_1;
     logic [31:0] stage_row_2;
+
+    // The one-hot read hit names the bank of each quad's read, and no other
+    always @(posedge clk) begin
+        automatic logic [15:0] hit = '0;
+        for (int q = 0; q < 4; q++) begin
+            if (rd_valid[q]) begin
+                hit[4 * q + rd_bank[2 * q +: 2]] = 1'b1;
+            end
+        end
+        if (rd_hit !== hit) begin
+            fail($sformatf("read hit %h for valid %b and banks %h", rd_hit, rd_valid, rd_bank));
+        end
+    end
 
     always @(posedge clk) begin
         stage_valid_1 <= rd_valid;
@@ -865,8 +886,10 @@ module asp_commit_tb;
     int  max_words;
     bit  sender_done;
 
+    // The answer for a tag comes a cycle after it is asked
     task automatic admit(input int tag);
         adm_tag = 8'(tag);
+        @(posedge tb_clk);
         #0.1;
         while (!adm_ok && !traffic_stop) begin
             @(posedge tb_clk);

@@ -17,6 +17,8 @@ module tb_ingress;
     reg          ing_last_attr;
     wire [7:0]   adm_tag;
     wire         adm_ok;
+    wire [7:0]   adm_next_tag;
+    wire         adm_next_ok;
     wire         adm_take;
     wire         sect_valid;
     wire         sect_wake;
@@ -46,6 +48,8 @@ module tb_ingress;
         .ing_last_attr   (ing_last_attr),
         .adm_tag         (adm_tag),
         .adm_ok          (adm_ok),
+        .adm_next_tag    (adm_next_tag),
+        .adm_next_ok     (adm_next_ok),
         .adm_take        (adm_take),
         .sect_valid      (sect_valid),
         .sect_wake       (sect_wake),
@@ -154,15 +158,22 @@ module tb_ingress;
 
     // Commit model
     // A tag shows in flight from the second cycle after its admission and
-    // turns idle release_delay cycles after its last section was taken.
+    // turns idle release_delay cycles after its last section was taken. Both
+    // lookups are answered a cycle after they are asked, and a tag taken in
+    // the cycle of a lookup reads as busy, as in commit.
     reg     shown_busy [0:255];
     reg     truly_busy [0:255];
     integer release_at [0:255];
     reg     taken;
     reg [7:0] taken_tag;
+    reg     adm_idle;
+    reg     adm_next_idle;
+    reg [7:0] asked_tag;
+    reg [7:0] asked_next_tag;
     wire    enabled = !(cycle >= disable_from && cycle < disable_to);
 
-    assign adm_ok = enabled & !shown_busy[adm_tag];
+    assign adm_ok = enabled & adm_idle;
+    assign adm_next_ok = enabled & adm_next_idle;
 
     // Driver
     integer sent;
@@ -211,8 +222,8 @@ module tb_ingress;
 
             // Admission
             if (adm_take) begin
-                if (!adm_ok || !enabled) begin
-                    $display("ERROR cycle %0d: admission without adm_ok", cycle);
+                if (!enabled || !((adm_ok && asked_tag == adm_tag) || (adm_next_ok && asked_next_tag == adm_tag))) begin
+                    $display("ERROR cycle %0d: tag %0d admitted without an answer for it", cycle, adm_tag);
                     errors = errors + 1;
                 end
                 if (truly_busy[adm_tag]) begin
@@ -226,6 +237,10 @@ module tb_ingress;
                 truly_busy[adm_tag] = 1'b1;
                 admitted = admitted + 1;
             end
+            adm_idle <= !shown_busy[adm_tag] && !(taken && taken_tag == adm_tag);
+            adm_next_idle <= !shown_busy[adm_next_tag] && !(taken && taken_tag == adm_next_tag);
+            asked_tag <= adm_tag;
+            asked_next_tag <= adm_next_tag;
             if (taken)
                 shown_busy[taken_tag] = 1'b1;
             taken = adm_take;
@@ -307,6 +322,10 @@ module tb_ingress;
         meshlet_total = 0;
         taken = 1'b0;
         taken_tag = 8'd0;
+        adm_idle = 1'b0;
+        adm_next_idle = 1'b0;
+        asked_tag = 8'd0;
+        asked_next_tag = 8'd0;
         for (n = 0; n < 256; n = n + 1) begin
             shown_busy[n] = 1'b0;
             truly_busy[n] = 1'b0;

@@ -24,6 +24,7 @@ module asp_stage_tb;
     reg  [63:0]  release_count;
     reg  [3:0]   rd_valid;
     reg  [7:0]   rd_bank;
+    reg  [15:0]  rd_hit;
     reg  [31:0]  rd_row;
     wire [255:0] rd_quad_data;
 
@@ -40,6 +41,7 @@ module asp_stage_tb;
         .release_count (release_count),
         .rd_valid      (rd_valid),
         .rd_bank       (rd_bank),
+        .rd_hit        (rd_hit),
         .rd_row        (rd_row),
         .rd_quad_data  (rd_quad_data)
     );
@@ -93,6 +95,19 @@ module asp_stage_tb;
     integer q;
     integer b;
     integer s;
+
+    // One-hot bank of each quad's read, as the sequencer registers it
+    function [15:0] read_hit_of(input [3:0] valid, input [7:0] bank);
+        integer quad;
+        begin
+            read_hit_of = 16'd0;
+            for (quad = 0; quad < 4; quad = quad + 1) begin
+                if (valid[quad]) begin
+                    read_hit_of[4 * quad + bank[2 * quad +: 2]] = 1'b1;
+                end
+            end
+        end
+    endfunction
 
     // Lane models
     reg [63:0] fifo_mem [0:31];
@@ -541,6 +556,7 @@ module asp_stage_tb;
         wr_data <= next_wr_data;
         rd_valid <= next_rd_valid;
         rd_bank <= next_rd_bank;
+        rd_hit <= read_hit_of(next_rd_valid, next_rd_bank);
         rd_row <= next_rd_row;
         release_valid <= next_release_valid;
         release_count <= next_release_count;
@@ -593,6 +609,7 @@ module asp_stage_tb;
         wr_data = 512'd0;
         rd_valid = 4'd0;
         rd_bank = 8'd0;
+        rd_hit = 16'd0;
         rd_row = 32'd0;
         release_valid = 1'b0;
         release_count = 64'd0;
