@@ -126,9 +126,9 @@ global-place: $(BUILD)/3_1_global_place.odb
 
 ci-flow: global-place check-floorplan
 
-# Debian packages that the flow loads at run time
+# Debian packages that the flow and the models need
 deps:
-	apt-get install -y --no-install-recommends libtcmalloc-minimal4
+	apt-get install -y --no-install-recommends libtcmalloc-minimal4 rumur
 
 # Hooks
 model:

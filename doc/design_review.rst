@@ -245,3 +245,180 @@ argument.
      - The staging store has one clone for each quad register and one for the
        lane words, 13 clones with the eight bank pairs.
      - clock report of the tree stage
+
+Admission wait, W slice and dropped-free check
+----------------------------------------------
+
+The RTL for the setup families moved the wait of a meshlet's first vector
+into the ingress output register, answered from registered tag lookups, put
+a two-entry register slice behind the W FIFO and split the dropped-free
+check over two cycles. A reviewer who had not written that RTL read it with
+the plan, the interface specification and the commit pipeline model, and
+worked each hazard through cycle by cycle (cases A1 to A13). The fixes are
+in the RTL after commit bffca6d, and the figures are those of the run record
+"RTL for the setup families of the release run", section Review fixes.
+Bench runs are named by their ``+test`` argument, and "bench test to come"
+marks a test that the testbench still has to add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The commit pipeline model still read the tag state in the admission
+       cycle. In the RTL, two one-vector meshlets A and B with tag T sent
+       back to back are held apart only by ``hold_tag`` in B's first cycle
+       in the output register and only by the ``take_q`` exclusion of the
+       lookup in the next, and with one idle cycle between them only by the
+       exclusion in the head's lookup. None of these was checked.
+     - serious
+     - The model now has the head and output registers, both registered
+       lookups, the choice between the head's and the output register's
+       answer, ``hold_tag``, both exclusions and the tail walk with its
+       registered lookup. Each is a rule that can be removed, and each
+       variant without one gives a counterexample (case list in the run
+       record).
+     - ``make model``, ``frees`` (a freed tag is not reused before the tail
+       passes its chunk); bench tests to come: same-tag one-vector meshlets
+       with no gap and with one idle cycle, a busy tag right behind a
+       one-vector meshlet with an IDLE tag, and the next chunk committing
+       in the last cycle of the tail's step over the only committed chunk
+   * - A2
+     - The open flag of the ingress output register sat behind the gate
+       whose enable reads it.
+     - serious
+     - The flag is on the free clock with the valid bit and the last flag
+       (commit bffca6d).
+     - ``make check-gates`` (enable check, and the ``enable_loop`` case
+       fails it alone)
+   * - A3
+     - The interface promised that ``ing_ready`` stays high until three
+       vectors of a held meshlet are taken. A held one-vector meshlet
+       followed by two one-vector meshlets gives three meshlets with one
+       vector each, and ``ing_ready`` can fall earlier for other reasons.
+       Nothing said what becomes of these vectors when the ring is disabled
+       or the core is reset.
+     - moderate
+     - The interface gives a bound of three vectors beyond the last admitted
+       meshlet, says that they wait through a disable and go into the next
+       enabled ring, and that a core reset drops them. The integration
+       notes tell the geometry engine to restart at a meshlet boundary.
+     - Bench tests to come: the bound while admission waits, a cover of
+       exactly three with a held one-vector meshlet and short meshlets
+       behind it, and a core reset with all three ingress registers full
+       followed by a vector in the first ready cycle
+   * - A4
+     - An RTL change that loosened the held-meshlet checks of the top-level
+       bench would let the RTL's author judge their own RTL.
+     - moderate
+     - The bench is left to its own author, who changes the limit from the
+       interface wording of A3. Until then ``frees`` fails its three
+       held-meshlet checks and is listed as a miss.
+     - ``frees`` once the bench allows three vectors
+   * - A5
+     - A waiting first vector whose section has one vertex keeps
+       ``sect_wake`` high, so the sequencer and tag-state gates stay open
+       for the whole wait.
+     - minor
+     - None. A held vector is traffic that waits, not the idle state of the
+       requirement (no traffic), and the enable is still made from flops
+       only. The extra clock power while a one-vertex meshlet waits has not
+       been measured.
+     - Idle clock-gate check of the extra bench (idle window unchanged)
+   * - A6
+     - No fault found in the W slice: WVALID has no path from WREADY, a
+       presented beat holds its data, WLAST, W after AW and the rate hold,
+       and the skid beat of a quiesce counts in its burst.
+     - no fault
+     - None.
+     - Bench tests to come: the L2 model's W checks at 50 to 60% WREADY, a
+       cover of a quiesce that starts with the port and the skid entry both
+       full, no gap on ``axi_wvalid`` in ``workload`` while the W FIFO holds
+       beats, and tests that catch mutants of ``~slice_valid`` in the
+       quiesce end and of ``~quiesce`` on the skid beat's strobes
+   * - A7
+     - The plan did not say which register is the requirement's AXI
+       write-data register now that a port register follows the FIFO, nor
+       the latency to the port.
+     - minor
+     - The plan names ``u_axi.word`` (edge 4) and gives edge 6 for the W port
+       register when the port is not stalled.
+     - Drain latency test (4 cycles on every bank, RTL and synthesized
+       netlist, and the extra-stage case fails); the edge-6 count is still
+       to be added to that test
+   * - A8
+     - About 290 new flops on the free clock (the slice data, the free
+       check, the admission lookups, the open flag) clock in every idle
+       cycle. The reviewer's estimate moves the SS idle ratio with the 4%
+       SLVT share to 13.6 to 14.0%, above the plan's design point of 13.5%.
+     - moderate
+     - None yet. The estimate stays under the 15% limit, so the requirement
+       holds, but the plan's idle table and SLVT share rest on the release
+       run. If the measured ratio passes 13.5%, the slice data moves behind
+       a gate whose enable is made from flops (``~slice_valid & w_beat``).
+     - ``scripts/idle_power/run.sh`` on the next placed design (not run)
+   * - A9
+     - The slice removes the WREADY path into the FIFO pointers and
+       counters, but WREADY still drives the last select of the 256 data
+       flops, which missed by 129.6 ps in the release run.
+     - minor
+     - None in the RTL. At one beat a cycle the port register must take the
+       next beat in the cycle of the handshake, so the path depends on
+       placing the W data flops along the north pins.
+     - Routed timing of the merged design (not run)
+   * - A10
+     - No fault in the two-cycle free check: a free is either taken or
+       reported, never both, and a reset clears the check. ``free_drop_q``
+       was left in the sequencer's busy term although nothing on the
+       sequencer clock reads it any more, and the interface did not say
+       how an event meets a W1C clear or what FREE_TAG holds.
+     - minor
+     - The busy term is removed, because the check moved to the free clock
+       and the term no longer serves any flop. The interface (Registers)
+       says that an event wins over a clear in the same cycle and that
+       FREE_TAG holds the last dropped tag.
+     - ``frees`` (drops of an IDLE and an INFLIGHT tag); bench tests to
+       come: a drop of a FREED tag, two drops on consecutive frees with
+       FREE_TAG holding the second, and a core reset in the cycle after a
+       drop with no FREEDROP after the reset
+   * - A11
+     - The registered tail lookup moves the tail, the tag's return to IDLE
+       and the clearing of STALLED one cycle later, and a meshlet waiting on
+       a freed tag is admitted two cycles later. A dropped free reaches
+       IRQ_STATUS one cycle later. The interface gave none of these.
+     - minor
+     - The interface (Tags, Timing of a free) gives each of them in edges
+       from the free at the port.
+     - Bench test to come: a meshlet that waits for a freed tag takes no
+       further vector before the ninth edge after the free. The
+       ``same_bank`` mutant of the lane pick also needs a test that the
+       top-level bench can see.
+   * - A12
+     - The sequencer's reset copy reached the ingress output gate enable,
+       and 304 ingress and 272 pack-lane registers, through the admission
+       answers and the section ready (``~rst`` in ``adm_ok``,
+       ``adm_next_ok`` and ``sect_ready``), against the plan's rule that
+       each copy drives only its own cluster.
+     - minor
+     - The three reset terms are removed. Every copy registers the same
+       next value in the same edge, the ingress copy clears the output
+       register in that edge, the sequencer's own flops take their reset
+       over a take, and the ring enable is 0 from that edge on. The
+       sequencer's copy now reaches only the sequencer.
+     - Commit unit test (offers an admission and a section in every reset
+       cycle), ``make check-gates``, gate-level reset from random starts,
+       a fan-out query of the copies on the synthesized netlist
+   * - A13
+     - The merge had not yet repeated the gate check, the mutants, the
+       four-state and gate-level reset runs, the drain latency test, the
+       idle power check or the model.
+     - no fault
+     - All but the mutants and the idle power check were run on this RTL.
+       The mutants wait for the bench change of A4, and the idle power
+       check for a placed design.
+     - Run record, section Review fixes

@@ -72,7 +72,12 @@ core can stay in reset after ``rst_n`` rises. Until then the core ports
 refuse transfers. The parent must reset the AXI fabric whenever it asserts
 ``prst_n`` during a core reset, because both resets low together are taken
 as power-up. The rasterizer must drop its own record of queued refetches and
-frees when the block's core is reset.
+frees when the block's core is reset. The geometry engine must likewise take
+every vector it sent before a core reset as lost and start again at a
+meshlet boundary, because ingress may hold up to three accepted vectors of
+meshlets that are not yet admitted, and the reset drops them. While the ring
+is disabled those vectors stay in the block and go into whichever ring is
+enabled next.
 
 Port budgets
 ------------

@@ -142,13 +142,19 @@ the sixteenth attribute as the last attribute even without
 ``ing_last_attr``, so that a malformed stream can never overflow a chunk.
 
 The first vector of a meshlet waits at ingress until the ring is enabled and
-its tag is IDLE (see Tags). While it waits, ``ing_ready`` stays high until
-the waiting vector and the two behind it have been taken, so a held meshlet
-has at most three vectors accepted. Once admitted, a meshlet flows at one
-vector per cycle at 2:1 compression or better, unless the staging store is
-full. Each pack lane writes at most one word every other cycle, so nearly
+its tag is IDLE (see Tags). Once admitted, a meshlet flows at one vector per
+cycle at 2:1 compression or better, unless the staging store is full. Each
+pack lane writes at most one word every other cycle, so nearly
 incompressible data can hold ingress back slightly. Meshlets whose tags are
 IDLE follow each other without a bubble.
+
+While a first vector waits, ingress accepts at most three vectors beyond the
+last admitted meshlet: the waiting vector and the next two on the port. When
+the waiting meshlet is short, those two belong to later meshlets, which are
+not admitted either. For example, a waiting one-vector meshlet followed by
+two one-vector meshlets leaves three meshlets with one vector accepted each
+and none admitted. Only this bound is given. ``ing_ready`` can fall earlier,
+for instance while the pack lanes are full.
 
 Spill format
 ------------
@@ -289,6 +295,32 @@ A free is taken into a one-entry buffer and takes effect only when no
 refetch of that tag is queued or running. While a free waits,
 ``ras_free_ready`` is low.
 
+Timing of a free
+~~~~~~~~~~~~~~~~
+
+The table counts ``clk`` edges from the edge that takes a free at the port,
+for a free that no refetch holds back. The rows on the tail are for a chunk
+that is the oldest in the ring, with the tail not busy on another chunk.
+
+====== ==================================================================
+Edge   Event
+====== ==================================================================
+2      The tag turns FREED
+4      A dropped free sets IRQ_STATUS.FREEDROP and ERR_TAG.FREE_TAG
+7      The tag turns IDLE and the tail moves past the chunk (RING_TAIL)
+9      STATUS.STALLED clears, if the reclaimed space lets the waiting
+       section fit
+9      A meshlet that waits for this tag is admitted
+====== ==================================================================
+
+The tail takes one edge more when the sequencer had no other work in the
+cycle before, because its clock gate opens a cycle after the tail sees the
+freed tag, and one edge less when the chunk is the youngest committed one,
+because there is no link to the next chunk to read. STALLED and the
+admission always follow the tail by two edges. In a run of freed chunks the
+tail passes one chunk every four edges. RING_TAIL, STATUS and IRQ_STATUS
+are read over APB, so these edges show there only as a lower bound.
+
 Refetch
 -------
 
@@ -381,6 +413,12 @@ Every register resets to 0, except AXI_ID.RID (1), ID and PARAMS. A new
 AXI_ID applies to bursts issued after the write. An AW or AR that is already
 presented keeps its ID until it is accepted.
 
+A write of 1 to an IRQ_STATUS bit in the same cycle as a new event of that
+bit leaves the bit set, because the event wins. ERR_ADDR and the low byte of
+ERR_TAG are written by a B error that finds BERR clear, and a clear in the
+same cycle counts as clear. ERR_TAG.FREE_TAG is written by every dropped
+free, so it holds the tag of the last one, and clearing FREEDROP leaves it.
+
 ``apb_irq`` is high when IRQ_STATUS and IRQ_ENABLE share a set bit. It is
 synchronized into ``pclk``, so it follows a change of IRQ_STATUS after a few
 cycles.
@@ -390,8 +428,12 @@ write is outstanding and every tag is IDLE (the ring is empty).
 
 Writing CTRL.ENABLE = 0 stops the admission of new meshlets. Meshlets that
 were already admitted complete and commit, and refetches and frees go on.
-Writing ENABLE = 1 while enabled changes nothing. Enabling from the drained
-state sets the head and tail to 0.
+Vectors that ingress has accepted but not admitted (at most three, see
+Ingress) stay there. DRAINED does not count them, so the ring registers can
+be rewritten while they wait, and they are admitted after the next write of
+ENABLE = 1, into the ring configured then. Writing ENABLE = 1 while enabled
+changes nothing. Enabling from the drained state sets the head and tail
+to 0.
 
 An access completes with PSLVERR, and a write then has no effect, in these
 cases:
@@ -439,7 +481,11 @@ quiesce short while the fabric still expects W beats or owes responses.
 After a core reset the ring is disabled, every register is at its reset
 value, every tag is IDLE and the staging store is empty. Refetch requests
 still queued and a free still waiting are dropped without an answer, so the
-rasterizer must drop its own record of them when it sees the core reset. APB accesses during
+rasterizer must drop its own record of them when it sees the core reset.
+Every vector that ingress accepted before the reset is dropped too, those of
+meshlets not yet admitted included, and the first vector after the reset
+starts a meshlet. The geometry engine must therefore send again from the
+start of a meshlet, from its own copy. APB accesses during
 the core reset complete with PSLVERR. Because the APB side learns of the end
 of a core reset through a synchronizer, an access whose setup cycle comes
 within about 3 ``pclk`` cycles of the end of the core reset can still

@@ -171,12 +171,20 @@ Edge   Register                                            Place
 1      Bank request register (address, chip enable)        bank cluster
 2      SRAM captures the address, data 218 ps later        macro
 3      Quad register, 4:1 over the quad's banks            quad corner
-4      AXI write-data register, 4:1 over the quads         north band
+4      AXI write-data register ``u_axi.word``, 4:1 over    north band
+       the quads
+5      W FIFO entry                                        north band
+6      W port register (``axi_wvalid``, ``axi_wdata``),    north pins
+       when the port is not stalled
 ====== =================================================== ==================
 
-The requirement is at most 5 cycles from the read request to the write-data
-register, and the pipeline takes 4. Every bank, the farthest one too, has
-the same latency.
+The requirement's AXI write-data register is ``u_axi.word``, the four 64-bit
+words that gather a beat from the quad registers before it enters the W
+FIFO. It is not the W port register. The requirement is at most 5 cycles
+from the read request to that register, and the pipeline takes 4. Every
+bank, the farthest one too, has the same latency. A beat whose AW has been
+presented and whose port is free reaches the W port register two edges
+later, at edge 6, so the register slice described below adds no cycle.
 
 The slow corner budget of the SRAM stage is 1000 ps minus 30 ps of
 uncertainty, 240 ps of clock to output (218 ps plus the 10% derate for a
@@ -189,9 +197,8 @@ beats to the port: the W port register and one skid entry. A beat leaves the
 FIFO whenever the skid entry is empty, so the FIFO pointers, the burst
 counters and the credit all follow flops, and ``axi_wready`` reaches only the
 slice (the valid, last and strobe flops, the skid valid bit and the last
-select of the 256 data flops). The slice follows the write-data register, so
-the drain count above still ends at edge 4 in ``u_axi.word``. When the port
-is not stalled, a beat goes straight from the FIFO into the port register.
+select of the 256 data flops). When the port is not stalled, a beat goes
+straight from the FIFO into the port register.
 
 A slot reserved at edge 0 comes back when its beat leaves the FIFO, about 7
 cycles later, so 8 slots sustain one beat per cycle. A stalled port holds at
@@ -308,8 +315,17 @@ the synchronous resets and, for the port units, the gating of their ready and
 valid outputs. The AXI reset has its own copy at the AXI manager. The copies
 switch in the same cycle as the single register they replace, so the reset
 timing at the ports and the minimum reset lengths of the interface
-specification stay as they are. The RTL declares 30 core copies: 13 for the
-staging store, 5 for the refetch path, one for each pack lane, and one each
+specification stay as they are. Because they switch together, a handshake
+between two units needs no reset term of its own, since both sides are in
+reset in the same cycles. The sequencer's admission answers and its section
+ready therefore carry none. Such a term would put the sequencer's copy into
+the enable of the ingress output gate. The ingress copy clears the output
+register in the same edge, so whatever ingress hands over in a reset cycle
+is lost on both sides, and the ring enable is 0 from that edge until
+software sets it again.
+
+The RTL declares 30 core copies: 13 for the staging store, 5 for the
+refetch path, one for each pack lane, and one each
 for the sequencer, its tag states, the ingress and the register file. The
 synthesized netlist keeps all 30. ``scan_mode`` selects the reset pin at each
 copy, as it did at the single register. With one register and a buffer tree

@@ -9,7 +9,7 @@ TIME_LIMIT := 300
 
 MODELS := ring_messages commit_pipeline
 ring_messages_RULES := RULE_ADMIT_IDLE RULE_RETRY RULE_POWERUP_RESET RULE_HOLD_QUIESCE
-commit_pipeline_RULES := RULE_SAME_TAG_HOLD RULE_CLOSE_AFTER_GRANT RULE_ADMIT_IDLE
+commit_pipeline_RULES := RULE_HOLD_TAG RULE_TAKE_EXCLUSION_OUTPUT RULE_TAKE_EXCLUSION_HEAD RULE_FRESH_ANSWER RULE_TAIL_MOVED RULE_CLOSE_AFTER_GRANT RULE_ADMIT_IDLE
 VARIANTS := $(foreach model,$(MODELS),$(foreach rule,$($(model)_RULES),$(model)_no_$(rule)))
 
 .PHONY: check counterexamples selftest cases check-cases clean

@@ -343,9 +343,11 @@ module asp_commit #(
         end
     end
 
-    // Both handshakes stay closed while the unit is in reset
-    assign adm_ok      = cfg_enable & adm_idle_q & ~rst;
-    assign adm_next_ok = cfg_enable & adm_next_idle_q & ~rst;
+    // The answers and sect_ready carry no reset term, so that this unit's reset
+    // copy stays out of the ingress gate enable. Every copy switches in the
+    // same cycle, and the ingress copy already drops whatever is taken then.
+    assign adm_ok      = cfg_enable & adm_idle_q;
+    assign adm_next_ok = cfg_enable & adm_next_idle_q;
 
     always @(posedge seq_clk) begin
         if (rst) begin
@@ -401,7 +403,7 @@ module asp_commit #(
     wire       sect_take;
     wire       release_take;
 
-    assign sect_ready = ~queue_count[3] & ~rst;
+    assign sect_ready = ~queue_count[3];
     assign sect_take  = sect_valid & sect_ready;
 
     generate
@@ -1501,7 +1503,6 @@ module asp_commit #(
                     | commit_valid
                     | error_valid
                     | error_event
-                    | free_drop_q
                     | (tail_state != TAIL_IDLE)
                     | tail_freed
                     | reclaim_valid

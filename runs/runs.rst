@@ -228,3 +228,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 30,169
      - ``setup_families_rtl.rst``
+   * - synthesis after the review fixes of the setup-family RTL (reset terms of the admission answers, sequencer busy term)
+     - 4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30,203
+     - ``setup_families_rtl.rst``

@@ -219,6 +219,185 @@ tag-gate awake flop. The fourth is new with the lane pick. Bit 7 of
 which the ports do not show. The staging unit bench catches it as a grant
 mismatch (7 failures on a copy of the RTL with that change).
 
+Review fixes
+------------
+
+The admission wait, the W slice and the dropped-free check were then
+reviewed (design review, cases A1 to A13). Two RTL changes came out of it,
+together with a new commit pipeline model and the timing, ingress and reset
+text of the interface specification, the plan and the integration notes.
+
+The sequencer's reset copy reached beyond its own cluster. Its ``~rst``
+terms in ``adm_ok``, ``adm_next_ok`` and ``sect_ready`` put it into the
+enable of the ingress output gate and, through the output handshake, into
+the ingress and pack-lane registers. We traced each of the 30 copies through
+logic to the registers and gates it reaches, on the synthesized netlist of
+commit bffca6d and on that of this change. Only the sequencer's copy reached
+another unit:
+
+============================================ ================== ===========
+Sequencer copy (``core_rst_q[26]``) reaches  bffca6d            After
+============================================ ================== ===========
+Sequencer registers and gates                528                520
+Ingress registers, the output gate included  304                0
+Pack-lane registers                          272 (34 per lane)  0
+============================================ ================== ===========
+
+The terms are gone. All copies register the same next value in the same
+edge, the ingress copy clears the output register in that edge, the
+sequencer's own flops take their reset over a take, and the ring enable is 0
+from that edge on, so nothing that ingress hands over in a reset cycle
+survives on either side. The commit unit test expected ``adm_ok`` and
+``sect_ready`` low in reset. It now offers an admission of tag 9 and a
+section in every reset cycle, and the steps after the reset fail if either
+was taken. On a copy of the RTL whose ``take_q`` loads ``adm_take`` in reset
+it fails 9 checks ("design did not drain") and passes 37.
+
+``free_drop_q`` was still a term of the sequencer's busy signal, which kept
+the sequencer gate open one cycle after each dropped free. Nothing on the
+sequencer clock reads it since the free check moved to the free clock, so
+the term is removed.
+
+The timing at the ingress gate, on the synthesized netlists, with the method
+above:
+
+================================================ ======== ========
+Path                                             bffca6d  After
+================================================ ======== ========
+Admission lookups to the ingress out gate enable 284.1    249.7
+Sequencer reset copy to that enable              286.6    none
+Sequencer reset copy to any ingress flop         436.1    none
+Any start to that enable                         329.2    275.1
+Worst path of the netlist                        693.1    714.8
+================================================ ======== ========
+
+The worst path is now ``u_commit.ahead_span`` into ``walk_pointer``, which
+no change touches, and it moved with ABC's mapping.
+
+The commit pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model used to read the tag state in the admission cycle. It now has the
+head and output registers of ingress, both registered lookups, the choice
+between the head's answer and the output register's own, ``hold_tag``, both
+``take_q`` exclusions, and the tail walk with its four states and registered
+lookup. The first version had about 990,000 states, and its liveness proof did not
+finish in five minutes. Leaving undefined every lookup that no later cycle
+reads, shifting the staging slots so that the oldest is always slot 0,
+clearing the ghost generation of a tag when the tail passes it, and allowing
+one or two vectors per meshlet (as the model allowed one or two sections
+before) brought it to 30,710 states. ``make model`` then passed::
+
+    model ring_messages
+            462080 states, 2467017 rules fired in 9s.
+    model commit_pipeline
+            30710 states, 4420620 rules fired in 96s.
+
+Every variant with one rule removed ends in a counterexample
+(``make -C model counterexamples``, 35 s for all eleven). Offer, drain and
+B inputs are those of the model's rule, and cycles count from its reset.
+
+================================ ================================ ====================================
+Rule removed                     Counterexample                   Directed test
+================================ ================================ ====================================
+``RULE_HOLD_TAG``                One-vector meshlet A with tag 0  Two meshlets with the same tag on
+                                 in cycle 1, meshlet B with tag 0 consecutive cycles, the first of one
+                                 in cycle 2. B is admitted in     vector. B waits until A's chunk is
+                                 cycle 4 on the head's answer,    freed and passed by the tail.
+                                 while A is in flight.
+``RULE_TAKE_EXCLUSION_OUTPUT``   The same inputs. B waits one     As above
+                                 cycle for ``hold_tag`` and is
+                                 admitted in cycle 5 on its own
+                                 lookup, made before INFLIGHT
+                                 landed.
+``RULE_TAKE_EXCLUSION_HEAD``     A in cycle 1, one idle cycle, B  The same pair with one idle cycle
+                                 in cycle 3. B is admitted on the between the meshlets
+                                 head's lookup, made while A's
+                                 take was on its way.
+``RULE_FRESH_ANSWER``            A with tag 0 admitted, then a    A meshlet whose tag is in flight
+                                 one-vector meshlet with tag 1    sent right behind, and one cycle
+                                 (IDLE), then one with tag 0. The behind, a one-vector meshlet with an
+                                 third takes the second's answer  IDLE tag. It must wait.
+                                 and is admitted.
+``RULE_TAIL_MOVED``              A (tag 0) and B (tag 1) of one   Free the only committed chunk while
+                                 vector. A commits and is freed,  the next one's last B response is
+                                 and B commits in the last cycle  held back, then return it at each of
+                                 of the tail's step over A. The   the ten cycles after the free. The
+                                 stale lookup of A sends the tail tail must stop at the second chunk
+                                 over B.                          (RING_TAIL, and a refetch of it
+                                                                  returns data).
+``RULE_CLOSE_AFTER_GRANT``       A lane closes a section before   ``collisions`` (as before)
+                                 its word is written, and the
+                                 drain reads the bank first.
+``RULE_ADMIT_IDLE``              B (tag 0) waits behind A (tag    ``frees`` (a freed tag is not reused
+                                 0). A is freed, B is admitted on before the tail passes its chunk)
+                                 the FREED state, the tail then
+                                 turns tag 0 IDLE under B, and a
+                                 third meshlet with tag 0 is
+                                 admitted too.
+================================ ================================ ====================================
+
+The model still leaves out the skid entry and the registered ``ing_ready``,
+the ring enable, resets, B errors, the W FIFO credits and APB. It does not
+model the clock gates, so the one-cycle delay of a tail step when the
+sequencer was idle (interface specification, Tags) is not in it.
+
+Timing of a free and the W port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edges of the interface's table (Tags, Timing of a free) were counted on
+the RTL by a probe bound into the design for one run of ``frees`` and kept
+out of the repository. A free of tag 0x49 taken at port edge 8214 turned the
+tag FREED at 8216, the tail tried at 8218, read the link at 8219 and moved
+at 8221 (edge 7). A dropped free at edge 5765 set IRQ_STATUS at 5769
+(edge 4). Meshlets waiting on tags 0x36 and 0x09 were admitted two edges
+after their tags turned IDLE, and STATUS.STALLED cleared two edges after a
+reclaim. The same probe in ``workload`` found all 5,120 beats in the W port
+register two edges after ``u_axi.word``.
+
+Checks after the review fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All on the RTL of this change, after ``make synth THREADS=4``.
+
+============================ ================== ==================
+Figure                       bffca6d            After
+============================ ================== ==================
+Cells                        117,060            117,510
+Flip-flops                   22,211             22,211
+Clock gates                  202                202
+Cell and macro area          30,169.3 um2       30,203.2 um2
+Floorplan cell area          15,721.9 um2       15,755.8 um2
+Utilization                  53.87%             53.93%
+============================ ================== ==================
+
+========================================= ==================================
+Check                                     Result
+========================================= ==================================
+Unit bench, APB                           2,532 passed, 0 failed
+Unit bench, commit and AXI                46 passed, 0 failed
+Unit bench, pack lane and ingress         17 passed, 0 failed
+Unit bench, refetch                       342 passed, 0 failed
+Unit bench, staging                       75 passed, 0 failed
+``make check-gates``                      4 passed (202 gates, 22,211
+                                          flops, 30 copies), and each fault
+                                          case fails its own check alone
+Drain latency                             4 cycles on every bank (RTL), 4
+                                          register stages on every bank
+                                          (synthesized netlist), 4 passed
+Four-state check                          15 passed, 0 failed
+Gate-level reset, synthesized netlist     passes from ones and three random
+                                          starts, both fault cases fail,
+                                          4 passed
+``make model``                            both models pass, every variant
+                                          gives a counterexample
+========================================= ==================================
+
+The sign-off items were not run, because the testbench is being changed for
+the held-meshlet limit, and the mutants need a passing bench. The idle power
+check needs a placed design and was not run, so the effect of the new
+free-clock flops on the idle ratio (design review, A8) is still an estimate.
+
 Open
 ----
 
@@ -227,8 +406,13 @@ wires or the clock tree. ABC maps against the whole 1,000 ps period and
 leaves paths below it as they fall, so these arrivals move by up to about
 80 ps between runs of slightly different RTL.
 
-Three changes show outside the paths themselves. A held meshlet has three
-vectors accepted instead of two. A dropped free reaches IRQ_STATUS one cycle
-later. The enable of the ingress output gate includes the admission answer,
-because the first vector of a meshlet waits behind that gate. The move of
-the admission wait and the W slice have not been through a design review.
+Three changes show outside the paths themselves, and the interface
+specification now gives each of them. A held meshlet has three vectors
+accepted instead of two. A dropped free reaches IRQ_STATUS one cycle later,
+and the tail, STALLED and the admission after a freed tag move one or two
+cycles later. The enable of the ingress output gate includes the admission
+answer, because the first vector of a meshlet waits behind that gate. The
+bench item ``frees`` still fails on the held-meshlet limit until the
+testbench allows three vectors. Tests for the counterexamples of the model
+and for the review cases marked "bench test to come" are still to be
+written.

@@ -1367,14 +1367,22 @@ module asp_commit_tb;
             rst_n = 1'b1;
         end
 
-        // Core ports must refuse while in reset
+        // The admission answers and sect_ready are not gated by the reset,
+        // because the ingress drops what it hands over in reset. Offer an
+        // admission of tag 9 and a section every cycle, and the steps after
+        // the reset find them if any was taken.
         while (core_rst && waited < 4000) begin
             if (axi_rst && !quiesce_done_seen && mode != 2) begin
                 held_ok = 1'b0;
             end
-            if (sect_ready || adm_ok || release_valid || rd_valid != 0) begin
+            if (release_valid || rd_valid != 0) begin
                 fail("core port active during reset");
             end
+            adm_tag    = 8'd9;
+            adm_take   = 1'b1;
+            sect_valid = 1'b1;
+            sect_tag   = 8'd9;
+            sect_last  = 1'b1;
             if (rst_n_sync && axi_quiesce) begin
                 rst_n_high_in_quiesce = 1'b1;
             end
@@ -1384,6 +1392,9 @@ module asp_commit_tb;
                 rst_n = 1'b1;
             end
         end
+        adm_take   = 1'b0;
+        sect_valid = 1'b0;
+        sect_last  = 1'b0;
         if (core_rst) begin
             fail("core never left reset");
         end

@@ -117,7 +117,7 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys, Verilator, Icarus Verilog, KLayout, the ASAP7 kit with its fakeram
 macros, and the `signoff` command, which is the project's sign-off. Only a
 SIGNOFF PASS from `signoff run signoff/pontoise_asp.toml` is signed off.
-`make model` also needs rumur from Debian.
+`make model` also needs rumur from Debian, which `make deps` installs.
 
 The route stage runs the detailed router through its full schedule, with
 tcmalloc preloaded (`make deps` installs Debian's libtcmalloc-minimal4). On
