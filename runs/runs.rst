@@ -238,3 +238,23 @@ clock tree. A dash means that the stage was not reached.
      - 0 router markers; deck: no failing item on the 129 windows drawn
      - \-
      - ``m4_pin_spacing.rst``
+   * - synthesis of the setup-family RTL merged onto the RTL with cluster gates and reset copies
+     - 4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30,169
+     - ``setup_families_rtl.rst``
+   * - synthesis after the review fixes of the setup-family RTL (reset terms of the admission answers, sequencer busy term)
+     - 4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30,203
+     - ``setup_families_rtl.rst``
