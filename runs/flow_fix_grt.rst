@@ -27,14 +27,14 @@ the part of its registers near the SRAMs, so the SRAMs found a tap 45 and
 columns below are the same placement, with and without the move, measured
 before repair:
 
-================================== ============= =============
+=================================== ============= =============
 Figure (fast corner, before repair) Without move  With move
-================================== ============= =============
-SRAM inputs missing hold           983           979
-Worst SRAM input hold              -228.5 ps     -78.6 ps
-Hold TNS at SRAM inputs            -44.5 ns      -27.5 ns
-Hold TNS, all endpoints            -85.8 ns      -68.8 ns
-================================== ============= =============
+=================================== ============= =============
+SRAM inputs missing hold            983           979
+Worst SRAM input hold               -228.5 ps     -78.6 ps
+Hold TNS at SRAM inputs             -44.5 ns      -27.5 ns
+Hold TNS, all endpoints             -85.8 ns      -68.8 ns
+=================================== ============= =============
 
 The SRAMs of the other pairs still take their clock 5 to 30 ps after their
 address and data registers. The input ports (``ing_data`` into the ingress,
