@@ -16,44 +16,47 @@ described in `runs/release_cbf41bd.rst`.
 
 ## Status
 
-The design is **not signed off**. `make signoff` has rebuilt the frozen RTL
-from a clean checkout to GDS in 3 hours 13 minutes and run the own checks and
-the whole sign-off command on it (`runs/release_cbf41bd.rst`,
-`runs/signoff.csv`). That layout is not clean: the router ran one pass in the
-route stage and one in the ECO and left about 41,700 markers, so drc, lvs and
-routing failed, and setup missed by about 205 ps at the slow corner. The
-table below gives its figures unless a row says otherwise.
+The design is **not signed off**. The last complete `make signoff` rebuilt
+the frozen RTL from a clean checkout to GDS in 3 hours 13 minutes and ran the
+own checks and the whole sign-off command on it (`runs/release_cbf41bd.rst`,
+`runs/signoff.csv`). That layout was not clean: the router ran one pass in
+the route stage and one in the ECO and left about 41,700 markers, so drc,
+lvs and routing failed, and setup missed by about 205 ps at the slow corner.
+The table below gives its figures unless a row names another run.
 
-The route stage now runs the router to convergence. On the global route of
-that release run it reached zero markers, and LVS and routing passed, with
-one deck item left (M4.S.2, 98 markers at macro pin edges;
-`runs/route_convergence.rst`).
+Since that run, each of the following has been run as far as its record
+says, but none has been through a complete `make signoff`:
 
-Changes made after the release run and not yet through a complete run:
-
-* RTL with exactly one clock-gate level, gates cloned per placement cluster
-  and the core reset in 30 kept copies (the design plan, Clock tree and Core
-  reset distribution, reviewed as cases C1 to C6 of the design review). Its
-  global route with the earlier tree stage failed on 495 overflowing edges in
-  the north-west corner (`runs/clone_rtl_grt.rst`).
-* Input ports buffered at placement, design rules repaired with a slew
-  margin after placement, after the tree and in the ECO, a balanced
-  `scan_en` tree, and SLVT allowed in setup repair within 4% of cells
-  (`runs/electrical_scan_slvt.rst`).
+* The route stage runs the router to convergence. On the release run's
+  global route it reached zero markers, and LVS and routing passed
+  (`runs/route_convergence.rst`). The one deck item left, M4.S.2 at the
+  macro pin edges, came from the SRAM cells that the GDS stage draws, and
+  with the supply straps of those cells held 72 nm off the pin edge the
+  drc and lvs checks pass on the same windows (`runs/m4_pin_spacing.rst`).
+* RTL with exactly one clock-gate level and the core reset in 30 kept
+  copies, and the RTL for the setup families of the release run on top of
+  it (`runs/setup_families_rtl.rst`, reviewed as cases C1 to C6 and A1 to
+  A13 of the design review). A held meshlet now has at most three vectors
+  accepted (the interface specification, Ingress).
+* Flow changes: input ports buffered at placement, a slew margin in design
+  rule repair, a balanced `scan_en` tree, SLVT in setup repair within 4% of
+  cells, the staging pair gates placed at their SRAMs, and netlist names that
+  the sign-off equivalence check can read. With them, the cluster-gate RTL
+  routes globally without overflow where the earlier flow left 495 edges
+  (`runs/flow_fix_grt.rst`), and so does the setup-family RTL
+  (`runs/setup_rtl_grt.rst`). At global route the worst setup paths are the
+  W data and AR address outputs, and the registers on the north edge arrive
+  up to 133 ps after the mean clock arrival.
 * M8 and M9 straps on the bump grid with every bump site on a strap of its
   rail (the design plan, section Power).
 * Hand-off views built by `make views` and read back by `make check-views`
   (`runs/views_release.rst`, on the release database).
-* RTL for the setup families of the release run on top of the cluster-gate
-  RTL, through synthesis only (`runs/setup_families_rtl.rst`). A held
-  meshlet now has three vectors accepted, and the bench item `test=frees`
-  fails until the testbench allows that.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
 (61,703.5 um2). The RTL changes above were made for the setup paths of the
-release run and keep that outline (53.8% utilization at the floorplan
-stage).
+release run and keep that outline (53.93% utilization at the floorplan
+stage for the RTL of commit ca2df7d, `runs/setup_families_rtl.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,7 +65,7 @@ stage).
 | Line and branch coverage | 90% and 90% | 99.33% and 98.47% | release run of cbf41bd; in CI |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20, survivors listed below | mutant check of commit cf44089; in CI |
 | Drain access, every bank | at most 5 cycles | 4 register stages on the final netlist | `tests/drain_latency/run.sh` |
-| Synthesized cells | at most 144,000 | 121,928 | `synth_stat.txt` |
+| Synthesized cells | at most 144,000 | 121,928 (117,510 for commit ca2df7d) | `synth_stat.txt`; `runs/setup_families_rtl.rst` |
 | Utilization at the outline | 54% | 54.38% | `scripts/check_utilization.tcl` |
 | Setup, slow corner | no negative slack | -205.3 ps, 1,766 endpoints, -73.0 ns | `runs/release_cbf41bd.rst` |
 | Setup, typical corner | no negative slack | -1.6 ps, 1 endpoint (`axi_wready`) | `runs/release_cbf41bd.rst` |
@@ -76,7 +79,7 @@ stage).
 | Clock-pin slew, typical | 60 ps | 79.8 ps, 23 pins over | `runs/release_cbf41bd.rst` |
 | Port registers from their mean | 50 ps | pass | `runs/release_cbf41bd.rst` |
 | Slew at the slow corner | 320 ps | 246 pins over, worst 362.1 ps | `runs/release_cbf41bd.rst` |
-| DRC, LVS, routing | none | 18 of 21 deck items fail, 2,072 LVS shorts, no opens but 26,056 rule markers | `runs/release_cbf41bd.rst` |
+| DRC, LVS, routing | none | 18 of 21 deck items fail, 2,072 LVS shorts, no opens but 26,056 rule markers; on the converged route of the same placement with the GDS fix, no drc item fails on the 129 windows drawn, and the lvs and routing items pass | `runs/release_cbf41bd.rst`; `runs/route_convergence.rst`, `runs/m4_pin_spacing.rst` |
 
 Every figure in the table is from the release run of the RTL freeze
 (commit c669460 with the own-check fix 3a1bb43) unless the row says
