@@ -272,8 +272,9 @@ The tree is built from the data flow, in three parts, with a target of about
   each bank pair, one for each quad register and one for the lane words, 13
   in all. The refetch path has one clone for each landing bank and its
   unpack lane and one for the request queue, the free buffer and the output
-  at the east edge. The lanes, the sequencer, the AXI manager, the ingress
-  and the core half of the APB subordinate keep one gate each, placed at the
+  at the east edge. The sequencer has one copy of its gate for the tag
+  states, beside its unit gate. The lanes, the AXI manager, the ingress and
+  the core half of the APB subordinate keep one gate each, placed at the
   centroid of their registers. A gate that used to sit below a unit gate
   (slots, entries, bank data, the ingress output register) now takes the
   tap's clock directly, with the unit enable ANDed into its own enable, so
