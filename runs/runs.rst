@@ -223,7 +223,7 @@ clock tree. A dash means that the stage was not reached.
      - global route
      - -135.2 (-71.4 tree stage)
      - -25.6 (-3.1 tree stage)
-     - -87.8
+     - -81.7
      - 0
      - \-
      - 34,455 (tree stage)
@@ -258,3 +258,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 30,203
      - ``setup_families_rtl.rst``
+   * - setup-family RTL (commit bffca6d), flow of commit 15a774e
+     - 4
+     - global route
+     - -213.4 (-101.6 tree stage)
+     - -9.8 (-1.2 tree stage)
+     - -104.0
+     - 0
+     - \-
+     - 34,560 (tree stage)
+     - ``setup_rtl_grt.rst``
