@@ -54,13 +54,13 @@ sources.VSS = [
     ["M9", 50.0, 200.0], ["M9", 100.0, 200.0], ["M9", 150.0, 200.0], ["M9", 200.0, 200.0], ["M9", 250.0, 200.0],
 ]
 
-# Root clock gates shut while idle. The watch binds into the gate cell and
-# finds each unit root gate by instance name, so it stands in a bench of
-# its own.
+# Root clock gates shut while idle, and staging lane picks. The watches bind
+# into the gate cell and the bank macro and find their instances by name, so
+# they stand in a bench of their own.
 [[extra_bench]]
 top = "pontoise_asp_tb"
-files = ["tb/asp_tb_l2_memory.sv", "tb/pontoise_asp_tb.sv", "tb/asp_tb_idle_gates.sv"]
-plusargs = ["+test=workload +idle_gates"]
+files = ["tb/asp_tb_l2_memory.sv", "tb/pontoise_asp_tb.sv", "tb/asp_tb_idle_gates.sv", "tb/asp_tb_lane_picks.sv"]
+plusargs = ["+test=workload +idle_gates +lane_picks"]
 
 # Ports that the interface leaves constant or unread
 [[allow]]

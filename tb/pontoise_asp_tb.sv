@@ -10,6 +10,7 @@ module pontoise_asp_tb;
     localparam int MAX_SEQS = 4096;
     localparam int RING_DEPTH = 16384;
     localparam int GRACE = 5;
+    localparam int HELD_VECTORS = 3;
     localparam int GROUP_SIZE = 4;
     localparam int MIN_PAGES = 68;
 
@@ -631,6 +632,7 @@ module pontoise_asp_tb;
     logic   seq_freed [MAX_SEQS];
     logic   seq_dead [MAX_SEQS];
     logic   seq_fetched [MAX_SEQS];
+    int     seq_gap [MAX_SEQS];
 
     function automatic int seq_tag(input int number);
         return chunk_tag[send_list[number]];
@@ -651,6 +653,7 @@ module pontoise_asp_tb;
         seq_freed[number] = 1'b0;
         seq_dead[number] = 1'b0;
         seq_fetched[number] = 1'b0;
+        seq_gap[number] = 0;
         return number;
     endfunction
 
@@ -666,6 +669,41 @@ module pontoise_asp_tb;
                 return 1'b0;
         end
         return 1'b1;
+    endfunction
+
+    // Meshlets that must wait at ingress, as far as the bench can tell. The
+    // ring is off for every meshlet from held_from on. A tag is still live
+    // from the oldest unfreed chunk on, because the tail has not passed any
+    // chunk from there, so a meshlet waits when its tag occurs in that window
+    // ahead of it.
+    int held_from = 0;
+    int oldest_live = 0;
+
+    function automatic int first_held(input int last);
+        logic [255:0] seen;
+        while (oldest_live < send_list.size() && seq_freed[oldest_live])
+            oldest_live = oldest_live + 1;
+        if (!ring_on && held_from <= last)
+            return held_from;
+        seen = '0;
+        for (int number = oldest_live; number <= last; number++) begin
+            if (seen[seq_tag(number)])
+                return number;
+            seen[seq_tag(number)] = 1'b1;
+        end
+        return -1;
+    endfunction
+
+    // Vectors taken from the first waiting meshlet up to meshlet last
+    function automatic int held_vectors(input int last);
+        int first;
+        int count;
+        first = first_held(last);
+        count = 0;
+        if (first >= 0)
+            for (int number = first; number <= last; number++)
+                count = count + seq_accepted[number];
+        return count;
     endfunction
 
     function automatic int unused_tag(input int after);
@@ -696,6 +734,9 @@ module pontoise_asp_tb;
     longint first_accept_cycle = -1;
     longint last_accept_cycle = 0;
     longint stall_cycles = 0;
+    int     held_now = 0;
+    int     held_peak = 0;
+    int     held_fault_seq = -1;
 
     always @(posedge clk) begin
         if (ing_valid && ing_ready && !ing_junk && ing_seq < send_list.size()) begin
@@ -708,6 +749,14 @@ module pontoise_asp_tb;
                 ing_started = ing_seq + 1;
             end
             seq_accepted[ing_seq] = seq_accepted[ing_seq] + 1;
+            held_now = held_vectors(ing_seq);
+            if (held_now > held_peak)
+                held_peak <= held_now;
+            if (held_now > HELD_VECTORS && held_fault_seq != first_held(ing_seq)) begin
+                fail($sformatf("%0d vectors taken while meshlet %0d (tag %0d) must wait, at most %0d", held_now,
+                               first_held(ing_seq), seq_tag(first_held(ing_seq)), HELD_VECTORS));
+                held_fault_seq = first_held(ing_seq);
+            end
             ing_offset = ing_offset + 1;
             if (ing_offset == chunk_vectors[send_list[ing_seq]]) begin
                 ing_seq = ing_seq + 1;
@@ -728,7 +777,10 @@ module pontoise_asp_tb;
         end else if (!ing_enable) begin
             ing_valid <= 1'b0;
         end else if (!(ing_valid && !ing_ready)) begin
-            if (ing_seq < send_list.size() && ing_seq < ing_stop && !chance(ing_gap_pct)) begin
+            if (ing_seq < send_list.size() && ing_seq < ing_stop && ing_offset == 0 && seq_gap[ing_seq] > 0) begin
+                seq_gap[ing_seq] = seq_gap[ing_seq] - 1;
+                ing_valid <= 1'b0;
+            end else if (ing_seq < send_list.size() && ing_seq < ing_stop && !chance(ing_gap_pct)) begin
                 logic [271:0] vector;
                 vector = vectors[chunk_first_vector[send_list[ing_seq]] + ing_offset];
                 ing_valid <= 1'b1;
@@ -1017,8 +1069,12 @@ module pontoise_asp_tb;
         end
         chunk = send_list[w_seq];
         position = ring_position(address);
-        if (w_in_chunk == 0)
+        if (w_in_chunk == 0) begin
             seq_start_pos[w_seq] = expect_pos;
+            if (first_held(w_seq) >= 0)
+                fail($sformatf("W beat of meshlet %0d (tag %0d) while it must still wait at ingress", w_seq,
+                               chunk_tag[chunk]));
+        end
         if (address < ring_base || position != expect_pos) begin
             fail($sformatf("W beat %0d of tag %0d at ring offset %0d, expected %0d", w_in_chunk, chunk_tag[chunk],
                            position, expect_pos));
@@ -1044,6 +1100,37 @@ module pontoise_asp_tb;
             w_in_chunk = 0;
         end
     endtask
+
+    // After WREADY has been low for W_FILL_CYCLES, the drain has filled the
+    // eight FIFO slots behind the port register and the skid entry. When
+    // W_BUFFERED beats are owed on accepted AWs, those beats must then follow
+    // each other with no gap on axi_wvalid.
+    localparam int W_FILL_CYCLES = 40;
+    localparam int W_BUFFERED = 10;
+    int w_stall = 0;
+    int w_run_left = 0;
+    int w_full_stalls = 0;
+
+    always @(posedge clk) begin
+        if (core_hold) begin
+            w_stall <= 0;
+            w_run_left <= 0;
+        end else begin
+            w_stall <= axi_wvalid && !axi_wready ? w_stall + 1 : 0;
+            if (w_run_left > 0 && !axi_wvalid) begin
+                fail($sformatf("gap on axi_wvalid after %0d of the %0d beats that follow a W stall of %0d cycles",
+                               W_BUFFERED - w_run_left, W_BUFFERED, W_FILL_CYCLES));
+                w_run_left <= 0;
+            end else if (axi_wvalid && axi_wready) begin
+                if (w_stall >= W_FILL_CYCLES && w_owed >= W_BUFFERED) begin
+                    w_run_left <= W_BUFFERED - 1;
+                    w_full_stalls <= w_full_stalls + 1;
+                end else if (w_run_left > 0) begin
+                    w_run_left <= w_run_left - 1;
+                end
+            end
+        end
+    end
 
     // A beat already presented when the reset takes effect keeps its strobes,
     // because AXI forbids changing a beat while it waits for WREADY.
@@ -1365,6 +1452,8 @@ module pontoise_asp_tb;
         for (int number = epoch_first_seq; number < send_list.size(); number++)
             seq_dead[number] = 1'b1;
         epoch_first_seq = send_list.size();
+        held_from = epoch_first_seq;
+        oldest_live = epoch_first_seq;
         ing_seq = epoch_first_seq;
         ing_offset = 0;
         ing_started = epoch_first_seq;
@@ -1494,6 +1583,13 @@ module pontoise_asp_tb;
         apb_write(CTRL, 32'h1);
     endtask
 
+    // Only called with no meshlet between the port and its admission
+    task automatic disable_ring();
+        apb_write(CTRL, 32'h0);
+        ring_on = 1'b0;
+        held_from = send_list.size();
+    endtask
+
     task automatic set_axi_ids(input logic [3:0] write_id, input logic [3:0] read_id);
         apb_write(AXI_ID, {24'h0, read_id, write_id});
         expect_wid <= write_id;
@@ -1606,6 +1702,7 @@ module pontoise_asp_tb;
         if (expect_kind.size() != 0)
             fail($sformatf("%0d refetches still expected", expect_kind.size()));
         $display("FIGURE cycles %0d", cycle);
+        $display("at most %0d vectors taken while a meshlet waited", held_peak);
         $display("run %s: %0d vectors in, %0d W beats, %0d ras beats, %0d error beats, %0d retries, %0d frees, %0d ring wraps",
                  test_name, accept_count, w_count, out_beats, error_beats, retries, free_count, wraps);
         if (failures == 0 && fabric_errors == 0)
@@ -1808,10 +1905,25 @@ module pontoise_asp_tb;
         auto_settings(1, 100, 2);
         void'(send_case("largest"));
         ing_stop = send_list.size();
-        wait_all_done(300000);
-        $display("largest: %0d cycles of ingress stall inside a meshlet", stall_cycles);
+
+        // WREADY held low long enough to fill the W FIFO, four times
+        fork
+            wait_all_done(300000);
+            for (int stall = 0; stall < 4; stall++) begin
+                wait_cycles(3000);
+                w_ready_pct <= 8'd0;
+                wait_cycles(W_FILL_CYCLES + 10);
+                w_ready_pct <= 8'd100;
+                wait_cycles(30);
+                w_ready_pct <= 8'd35;
+            end
+        join
+        $display("largest: %0d cycles of ingress stall inside a meshlet, %0d W stalls with the FIFO full",
+                 stall_cycles, w_full_stalls);
         if (stall_cycles == 0)
             fail("the staging store never stalled ingress");
+        if (w_full_stalls < 4)
+            fail($sformatf("only %0d of 4 W stalls ended with %0d beats owed", w_full_stalls, W_BUFFERED));
         check_drained();
     endtask
 
@@ -1929,6 +2041,7 @@ module pontoise_asp_tb;
         logic [31:0] data;
         load_case("workload");
         load_case("largest");
+        load_case("small");
         power_up_reset(1'b0);
         fabric_settings(100, 100, 100, 100, 10, 10, 10, 10);
         program_ring(BASE_A, MIN_PAGES);
@@ -1947,9 +2060,6 @@ module pontoise_asp_tb;
         seq[5] = send(case_chunk("workload", 1));
         ing_stop = send_list.size();
         wait_cycles(400);
-        if (seq_accepted[seq[5]] > 2)
-            fail($sformatf("meshlet admitted while its tag was freed but not reclaimed (%0d vectors taken)",
-                           seq_accepted[seq[5]]));
         free_chunk(seq[0]);
         wait_accepted(seq[5], 5000);
         wait_bdone(seq[5], 20000);
@@ -2010,13 +2120,9 @@ module pontoise_asp_tb;
         wait_cycles(400);
         if (int'(out_beats) != count_before)
             fail("refetch of an uncommitted tag answered before its commit");
-        if (seq_accepted[seq[7]] > 2)
-            fail($sformatf("meshlet admitted while its tag was in flight (%0d vectors taken)", seq_accepted[seq[7]]));
         b_hold <= 1'b0;
         wait_fetches(5000);
         wait_cycles(400);
-        if (seq_accepted[seq[7]] > 2)
-            fail($sformatf("meshlet admitted while its tag was committed (%0d vectors taken)", seq_accepted[seq[7]]));
         free_chunk(seq[4]);
         free_chunk(seq[5]);
         free_chunk(seq[6]);
@@ -2050,7 +2156,7 @@ module pontoise_asp_tb;
         if (!data[2])
             fail("the sequencer never stalled for ring space");
         seq[9] = w_seq;
-        if (seq[9] >= send_list.size() || seq_accepted[seq[9]] <= 2)
+        if (seq[9] >= send_list.size() || seq_accepted[seq[9]] <= HELD_VECTORS)
             fail("no admitted meshlet while the sequencer stalls");
         else
             fetch(seq[9], RETRY, 0, 1'b0);
@@ -2072,6 +2178,60 @@ module pontoise_asp_tb;
             fail("the ring never wrapped");
         wait_cycles(200);
         check_drained();
+
+        // One-vector meshlets of one tag (small 48 to 57), taken right behind
+        // each other and with one idle cycle between them. The second waits
+        // for the free of the first, and each refetch gives the chunk of the
+        // meshlet admitted.
+        for (int gap = 0; gap < 2; gap++) begin
+            seq[10] = send(case_chunk("small", 48 + 6 * gap));
+            seq[11] = send(case_chunk("small", 51 + 6 * gap));
+            seq_gap[seq[11]] = gap;
+            ing_stop = send_list.size();
+            wait_bdone(seq[10], 5000);
+            if (seq_first_accept[seq[11]] != seq_first_accept[seq[10]] + 1 + gap)
+                fail($sformatf("meshlets of tag %0d taken %0d cycles apart, expected %0d", seq_tag(seq[10]),
+                               seq_first_accept[seq[11]] - seq_first_accept[seq[10]], 1 + gap));
+            fetch(seq[10], DATA, 0, 1'b0);
+            wait_fetches(2000);
+            wait_cycles(100);
+            free_chunk(seq[10]);
+            wait_bdone(seq[11], 5000);
+            fetch(seq[11], DATA, 0, 1'b1);
+            wait_fetches(2000);
+            wait_frees(2000);
+            wait_cycles(100);
+        end
+
+        // A tag reclaimed while its next meshlet waits at ingress, with a
+        // second meshlet of that tag and one of another tag behind it, all of
+        // one vector (small 3, 15 and 27 share a tag). The three fill the
+        // ingress, so exactly three vectors wait and a fourth meshlet stays on
+        // the port. They leave once the older chunk in front is freed.
+        seq[10] = send(case_chunk("small", 0));
+        seq[11] = send(case_chunk("small", 3));
+        ing_stop = send_list.size();
+        wait_bdone(seq[11], 5000);
+        free_chunk(seq[11]);
+        wait_frees(2000);
+        seq[12] = send(case_chunk("small", 15));
+        seq[13] = send(case_chunk("small", 27));
+        seq[14] = send(case_chunk("small", 6));
+        seq[15] = send(case_chunk("small", 9));
+        ing_stop = send_list.size();
+        wait_cycles(100);
+        if (held_vectors(seq[15]) != HELD_VECTORS || !ing_valid || ing_ready)
+            fail($sformatf("%0d vectors wait behind tag %0d (ing_valid %0d ing_ready %0d), expected %0d",
+                           held_vectors(seq[15]), seq_tag(seq[12]), ing_valid, ing_ready, HELD_VECTORS));
+        free_chunk(seq[10]);
+        for (int number = 12; number < 16; number++) begin
+            wait_bdone(seq[number], 5000);
+            fetch(seq[number], DATA, 0, 1'b1);
+        end
+        wait_fetches(2000);
+        wait_frees(2000);
+        wait_cycles(100);
+        check_drained();
     endtask
 
     // Core reset alone in mid-traffic, each time in another beat of a W burst.
@@ -2083,8 +2243,10 @@ module pontoise_asp_tb;
         int chunks;
         logic [31:0] data;
         int with_reads;
+        int skid_resets;
         longint start;
         load_case("workload");
+        load_case("small");
         chunks = case_chunks["workload"];
         power_up_reset(1'b0);
         fabric_settings(100, 100, 100, 100, 10, 30, 40, 60);
@@ -2094,6 +2256,7 @@ module pontoise_asp_tb;
         free_probe = unused_tag(probe_tag + 1);
         next_chunk = 0;
         with_reads = 0;
+        skid_resets = 0;
         for (int repeat_index = 0; repeat_index < 8; repeat_index++) begin
             logic long_quiesce;
             logic hold_w_beat;
@@ -2122,10 +2285,14 @@ module pontoise_asp_tb;
             next_chunk = (next_chunk + 7) % chunks;
 
             // WREADY low across the reset, so that a presented W beat waits
-            // into the quiesce
+            // into the quiesce. The stall is long enough to fill the skid
+            // entry, so the quiesce starts with a beat there as well once a
+            // second beat is owed.
             if (hold_w_beat) begin
                 w_ready_pct <= 8'd0;
-                wait_cycles(2);
+                wait_cycles(W_FILL_CYCLES);
+                if (axi_wvalid && w_owed >= 2)
+                    skid_resets = skid_resets + 1;
             end
 
             // reset, with the probes held on every core port
@@ -2174,12 +2341,43 @@ module pontoise_asp_tb;
             void'(send(case_chunk("workload", (next_chunk + number) % chunks)));
         ing_stop = send_list.size();
         wait_all_done(100000);
-        $display("core_reset: %0d of 8 resets with reads outstanding, %0d W beats held over a reset", with_reads,
-                 held_beats);
+        $display("core_reset: %0d of 8 resets with reads outstanding, %0d W beats held over a reset, %0d with the skid entry full",
+                 with_reads, held_beats, skid_resets);
+        if (skid_resets < 2)
+            fail($sformatf("only %0d resets began with W beats in the port register and the skid entry", skid_resets));
         if (with_reads < 4)
             fail($sformatf("only %0d resets with reads outstanding", with_reads));
         if (held_beats < 2)
             fail($sformatf("only %0d W beats waited for WREADY across a reset", held_beats));
+        check_drained();
+
+        // Three one-vector meshlets fill the ingress while the ring is
+        // disabled, and a fourth waits on the port, when the core is reset.
+        // The reset drops them, so none may reach the ring.
+        disable_ring();
+        for (int number = 0; number < 4; number++)
+            void'(send(case_chunk("small", 3 * number)));
+        ing_stop = send_list.size();
+        wait_cycles(100);
+        if (held_vectors(send_list.size() - 1) != HELD_VECTORS || !ing_valid || ing_ready)
+            fail($sformatf("%0d vectors wait at ingress (ing_valid %0d ing_ready %0d), expected %0d",
+                           held_vectors(send_list.size() - 1), ing_valid, ing_ready, HELD_VECTORS));
+        fork
+            core_reset(reset_min_ns, 1'b0);
+            begin
+                wait (!rst_n);
+                wait_cycles(GRACE + 1);
+                hold_probes(case_chunk("workload", next_chunk), probe_tag, free_probe);
+            end
+        join
+        wait_core_ready();
+        wait_fetches(2000);
+        wait_frees(2000);
+        check_probes();
+        apb_write(IRQ_STATUS, 32'h4);
+        program_ring(BASE_B, 128);
+        auto_settings(1, 50, 2);
+        wait_all_done(20000);
         check_drained();
     endtask
 
@@ -2256,8 +2454,7 @@ module pontoise_asp_tb;
         ing_stop = send_list.size();
         wait_all_done(50000);
         check_drained();
-        apb_write(CTRL, 32'h0);
-        ring_on = 1'b0;
+        disable_ring();
         unused = unused_tag(0);
         free_probe = unused_tag(unused + 1);
         probe_chunk = case_chunk("small", 0);

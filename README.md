@@ -46,8 +46,8 @@ Changes made after the release run and not yet through a complete run:
   (`runs/views_release.rst`, on the release database).
 * RTL for the setup families of the release run on top of the cluster-gate
   RTL, through synthesis only (`runs/setup_families_rtl.rst`). A held
-  meshlet now has three vectors accepted, and the bench item `test=frees`
-  fails until the testbench allows that.
+  meshlet now has three vectors accepted. The testbench bounds that and
+  passes all 15 bench items (`runs/bench_admission.rst`).
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
