@@ -37,7 +37,8 @@ says, but none has been through a complete `make signoff`:
   copies, and the RTL for the setup families of the release run on top of
   it (`runs/setup_families_rtl.rst`, reviewed as cases C1 to C6 and A1 to
   A13 of the design review). A held meshlet now has at most three vectors
-  accepted (the interface specification, Ingress).
+  accepted (the interface specification, Ingress), and the testbench holds
+  every run to that bound (`runs/bench_admission.rst`).
 * Flow changes: input ports buffered at placement, a slew margin in design
   rule repair, a balanced `scan_en` tree, SLVT in setup repair within 4% of
   cells, the staging pair gates placed at their SRAMs, and netlist names that
