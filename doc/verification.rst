@@ -321,9 +321,11 @@ watch of the extra bench. It only delays a write of lane 0 by a cycle, and
 the lane FIFOs hide that at the ports, so the main bench cannot see it.
 
 Its survivors were the refetch ``take_pointer``, the tag-state wake term
-and the W pop in a quiesce, the three of the runs above. The tests for the
-first two came from a separate line of work, and the merged testbench has
-not yet had a mutant run of its own on this RTL.
+and the W pop in a quiesce, the three of the runs above. With both sets of
+tests, the mutant check of CI on a fresh clone of commit 491ebac (the same
+RTL after the review fixes) caught 30 of 30 mutants and 19 of 20 control
+mutants, 93.3% and 85.0% by the own bench alone, with lines at 99.38% and
+branches at 98.58%. Its one survivor is the W pop in a quiesce (mutant 109).
 
 A mutant of ``~slice_valid`` in ``u_axi.quiesce_done_q`` cannot be caught.
 The skid entry only holds a beat while the W port register holds one, so

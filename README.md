@@ -62,9 +62,9 @@ stage for the RTL of commit ca2df7d, `runs/setup_families_rtl.rst`).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 | release run of cbf41bd |
-| Bench runs passing | all | 15 of 15 items | release run of cbf41bd |
-| Line and branch coverage | 90% and 90% | 99.33% and 98.47% | release run of cbf41bd; in CI |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20, survivors listed below | mutant check of commit cf44089; in CI |
+| Bench runs passing | all | 15 of 15 items | release run of cbf41bd; CI on a fresh clone of commit 491ebac |
+| Line and branch coverage | 90% and 90% | 99.38% and 98.58% | CI on a fresh clone of commit 491ebac |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 (93.3% and 85.0% by the own bench alone), one survivor listed below | CI on a fresh clone of commit 491ebac |
 | Drain access, every bank | at most 5 cycles | 4 register stages on the final netlist | `tests/drain_latency/run.sh` |
 | Synthesized cells | at most 144,000 | 121,928 (117,510 for commit ca2df7d) | `synth_stat.txt`; `runs/setup_families_rtl.rst` |
 | Utilization at the outline | 54% | 54.38% | `scripts/check_utilization.tcl` |
@@ -84,19 +84,19 @@ stage for the RTL of commit ca2df7d, `runs/setup_families_rtl.rst`).
 
 Every figure in the table is from the release run of the RTL freeze
 (commit c669460 with the own-check fix 3a1bb43) unless the row says
-otherwise. The worst setup paths run into the dropped-free check of the
+otherwise. In that run the worst setup paths ran into the dropped-free check of the
 sequencer, the clock-gate enables (from the core reset through its buffer
 tree), the unpack extraction, the tag-table scan and the W data registers
-(from `axi_wready`). Mutant survivors: the refetch
-`take_pointer` (no stimulus found that reaches it), the W pop during a
-quiesce (it changes only the data of zero-strobe beats) and the wake term of
-the tag-state gate's awake flop (new with the cluster gates, no test yet). The clock-gate
-enables stuck open are caught by the idle clock-gate check of the extra
-bench, and the ingress ready reset value by the rule that the core readies
-rise together after a reset.
+(from `axi_wready`). The one surviving mutant lets the W FIFO pop during a
+quiesce. It changes only the data of zero-strobe beats, which the interface
+specification leaves free, and the mutant check keeps no internal name that
+a check could watch. The tag-state gate's wake term, the refetch section
+pointer and the staging lane pick are caught by the tests described in
+`doc/verification.rst`, two of them only by the extra bench, which does not
+count at a release.
 
 Every open item stands in `signoff/pending` with its figure or reason.
-CI passed on a fresh clone of commit a9d81b2 in 16 minutes, niced beside
+CI passed on a fresh clone of commit 491ebac in 19 minutes, niced beside
 other jobs on a shared machine. It places without the timing-driven passes,
 which the release build keeps.
 
