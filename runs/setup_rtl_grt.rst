@@ -75,10 +75,12 @@ Port spread, slow / fast, before repair  34.5 / 39.1 ps       18.2 / 15.3 ps
 Port spread, slow / fast, after repair   81.8 / 61.7 ps       58.9 / 27.9 ps
 Hold buffers at the tree stage           11,910               13,632
 Setup WNS / TNS, tree stage              -101.6 ps / -1.2 ns  -156.0 ps / -5.1 ns
-Global route                             0 overflow           GRT_RESULT
+Global route                             0 overflow           overflow after 50 passes
 ======================================== ==================== ========================================
 
 The spread halved before repair and stayed 23 to 34 ps smaller after it,
-but the mean insertion rose by 40 ps and the skew by 15 ps, which cost setup
-and 1,700 more hold buffers, and global route needed many more extra passes. The change was not adopted. The
+but the mean insertion rose by 40 ps and the skew by 15 ps, which cost setup slack
+and 1,700 more hold buffers. Global route still overflowed after its 50
+extra passes, took the non-default rule off a net and began another 50, and
+was stopped 1 hour 31 minutes in. The change was not adopted. The
 lateness of the edge branches on global-route parasitics stays open.
