@@ -148,9 +148,13 @@ own-checks: $(BUILD)/6_final.gds check-gates
 	! tclsh scripts/check_slvt.tcl tests/cases/slvt/over_limit.v
 	tclsh scripts/check_slvt.tcl $(BUILD)/6_final.v
 
-# The full run records its figures in runs/signoff.csv
-signoff: own-checks
+# The full run records its figures in runs/signoff.csv. The sign-off command
+# runs even where an own check fails, so that one run gives both, and the
+# target fails at the end if any own check did.
+signoff: $(BUILD)/6_final.gds
+	-$(MAKE) own-checks; echo $$? > $(BUILD)/own_checks.status
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+	test "$$(cat $(BUILD)/own_checks.status)" = 0
 
 clean:
 	rm -rf $(BUILD)
