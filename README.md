@@ -45,9 +45,9 @@ says, but none has been through a complete `make signoff`:
   the sign-off equivalence check can read. With them, the cluster-gate RTL
   routes globally without overflow where the earlier flow left 495 edges
   (`runs/flow_fix_grt.rst`), and so does the setup-family RTL
-  (`runs/setup_rtl_grt.rst`). At global route the worst setup paths are the
-  W data and AR address outputs, and the registers on the north edge arrive
-  up to 133 ps after the mean clock arrival.
+  (`runs/setup_rtl_grt.rst`). At global route of the setup-family RTL the
+  worst setup paths are the W data and AR address outputs, and the registers
+  on the north edge arrive up to 133 ps after the mean clock arrival.
 * M8 and M9 straps on the bump grid with every bump site on a strap of its
   rail (the design plan, section Power).
 * Hand-off views built by `make views` and read back by `make check-views`
@@ -61,7 +61,7 @@ stage for the RTL of commit ca2df7d, `runs/setup_families_rtl.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 | release run of cbf41bd |
+| Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 | release run of cbf41bd; CI on a fresh clone of commit 491ebac |
 | Bench runs passing | all | 15 of 15 items | release run of cbf41bd; CI on a fresh clone of commit 491ebac |
 | Line and branch coverage | 90% and 90% | 99.38% and 98.58% | CI on a fresh clone of commit 491ebac |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 (93.3% and 85.0% by the own bench alone), one survivor listed below | CI on a fresh clone of commit 491ebac |
