@@ -148,13 +148,17 @@ own-checks: $(BUILD)/6_final.gds check-gates
 	! tclsh scripts/check_slvt.tcl tests/cases/slvt/over_limit.v
 	tclsh scripts/check_slvt.tcl $(BUILD)/6_final.v
 
-# The full run records its figures in runs/signoff.csv. The sign-off command
-# runs even where an own check fails, so that one run gives both, and the
-# target fails at the end if any own check did.
+# The full run records its figures in runs/signoff.csv. The own checks run
+# beside the sign-off command, with their output in build/.../logs/own_checks.log,
+# so that one run gives both, and the target fails at the end if either did.
 signoff: $(BUILD)/6_final.gds
-	-$(MAKE) own-checks; echo $$? > $(BUILD)/own_checks.status
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
-	test "$$(cat $(BUILD)/own_checks.status)" = 0
+	mkdir -p $(BUILD)/logs
+	rm -f $(BUILD)/own_checks.status
+	{ $(MAKE) own-checks > $(BUILD)/logs/own_checks.log 2>&1; echo $$? > $(BUILD)/own_checks.status; } & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record; verdict=$$?; \
+	wait; \
+	echo "own checks: exit status $$(cat $(BUILD)/own_checks.status), log $(BUILD)/logs/own_checks.log"; \
+	test $$verdict = 0 && test "$$(cat $(BUILD)/own_checks.status)" = 0
 
 clean:
 	rm -rf $(BUILD)
