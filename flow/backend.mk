@@ -17,7 +17,7 @@ ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libtcmalloc_minimal.so.4
 ROUTE_ENV = $(if $(wildcard $(ROUTE_MALLOC)),,$(error $(ROUTE_MALLOC) is missing: run make deps)) \
     LD_PRELOAD=$(ROUTE_MALLOC) /usr/bin/time -v -o $(BUILD)/logs/$(1).time
 $(eval $(call stage,5_2_route,5_1_grt.odb,route,,$(ROUTE_MALLOC),$$(call ROUTE_ENV,5_2_route)))
-$(eval $(call stage,5_3_eco,5_2_route.odb,eco,scripts/clock_report.tcl,$(ROUTE_MALLOC),$$(call ROUTE_ENV,5_3_eco)))
+$(eval $(call stage,5_3_eco,5_2_route.odb,eco,scripts/clock_report.tcl flow/port_clock_trim.tcl,$(ROUTE_MALLOC),$$(call ROUTE_ENV,5_3_eco)))
 $(eval $(call stage,6_final,5_3_eco.odb,final,scripts/clock_report.tcl))
 
 # The final stage also writes the DEF, netlist and SPEF

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/scripts/clock_report.tcl
+source $flow_dir/port_clock_trim.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route
 
@@ -49,10 +50,12 @@ proc marker_nets {report} {
 set setup_before [worst_slack -max -scene slow]
 set hold_before [worst_slack -min -scene fast]
 set marked [marker_nets $build_dir/reports/5_2_route_drc.rpt]
-puts [format "Before: setup %.1f ps (slow), hold %.1f ps (fast), %d nets with router markers" \
-    $setup_before $hold_before [llength $marked]]
+set port_trim_limit 35.0
+set port_offset_before [port_offset_worst [port_clock_offsets clk]]
+puts [format "Before: setup %.1f ps (slow), hold %.1f ps (fast), %d nets with router markers, port registers up to %.1f ps from the mean" \
+    $setup_before $hold_before [llength $marked] $port_offset_before]
 
-if {$setup_before >= 0 && $hold_before >= 0 && ![llength $marked]} {
+if {$setup_before >= 0 && $hold_before >= 0 && ![llength $marked] && $port_offset_before <= $port_trim_limit} {
     puts "Nothing to repair"
     write_stage 5_3_eco
     exit
@@ -66,12 +69,35 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# Design rules first, then hold. The slew margin covers the nets that the
-# ECO routes again. The setup misses that remain are the gate enables and the
-# reset fanout, which need changes to the RTL.
+
+# Port-register clock trim, on the extracted clock arrivals (see
+# port_clock_trim.tcl). Its edits leave the parasitics estimate inconsistent
+# (EST-0104 in the next repair), so the estimate is made again and the
+# extraction read over it once more. The nets that the trim changed keep the
+# estimate where the extraction no longer matches their pins; they are
+# routed and extracted again below.
+set trim_nets [trim_port_clocks clk $port_trim_limit $build_dir/reports/5_3_eco_port_trim.rpt]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/reports/5_3_eco_before.spef
+}
+set port_offset_trim [port_offset_worst [port_clock_offsets clk]]
+
+# Design rules first, then setup, then hold. The slew margin covers the nets
+# that the ECO routes again. Setup repair takes one pass over every failing
+# endpoint, with SLVT within its share, on the extracted wires: at global
+# route the worst paths were the AXI read data inputs behind hold buffers
+# on long wires, the W data outputs behind small drivers and the quad data
+# select, which repair at the tree stage saw on estimated wires only.
 repair_electrical 10
+# Buffer removal is left out: removing a buffer on a routed net stopped the
+# incremental global route with GRT-0703 (no segment reaches the pin).
+repair_setup -setup_margin 0 -repair_tns 100 -max_passes 1 -skip_buffer_removal -verbose
+set setup_repaired [worst_slack -max -scene slow]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -verbose
+puts [format "After repair, before the reroute: setup %.1f ps (slow), hold %.1f ps (fast), port registers up to %.1f ps from the mean" \
+    [worst_slack -max -scene slow] [worst_slack -min -scene fast] [port_offset_worst [port_clock_offsets clk]]]
 
 # Shift-mode hold on scan_en
 # In shift mode scan_en is free and its minimum input delay is zero, counted
@@ -159,6 +185,12 @@ foreach inst $touched {
         }
     }
 }
+foreach name $trim_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set nets $name $net
+    }
+}
 destroy_wires [dict values $nets]
 global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
 puts "ECO nets to route: [dict size $nets]"
@@ -216,6 +248,8 @@ utl::teeFileBegin $build_dir/reports/eco.rpt
 puts [format "%-22s %10s %10s" "" before after]
 puts [format "%-22s %10.1f %10.1f" "setup WNS slow (ps)" $setup_before $setup_after]
 puts [format "%-22s %10.1f %10.1f" "hold WNS fast (ps)" $hold_before $hold_after]
+puts [format "%-22s %10.1f %10.1f" "port offset (ps)" $port_offset_before [port_offset_worst [port_clock_offsets clk]]]
+puts [format "Estimated before the reroute: port offset %.1f ps after the trim, setup %.1f ps after setup repair" $port_offset_trim $setup_repaired]
 puts [format "%-22s %10d %10d" "nets with markers" [llength $marked] [llength [marker_nets $build_dir/reports/5_3_eco_drc.rpt]]]
 puts "ECO cells new or resized: [llength $touched], nets routed again: [dict size $nets]"
 puts "Router markers: $markers, antenna violations: $antenna_violations"

@@ -268,3 +268,23 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 34,560 (tree stage)
      - ``setup_rtl_grt.rst``
+   * - release candidate of commit 4185631 (setup-family RTL), route stage
+     - 4
+     - detailed route, 0 markers after 9 iterations
+     - -235.7 (extracted)
+     - \-
+     - -76.5 (extracted)
+     - 0
+     - 0 router markers
+     - \-
+     - ``eco_setup_trim.rst``
+   * - ECO with setup repair and port-register clock trim on a copy of that route, stopped before its reroute
+     - 4
+     - ECO repairs, not routed
+     - +0.3 (estimated after repair)
+     - 0.0
+     - -7.1
+     - \-
+     - \-
+     - \-
+     - ``eco_setup_trim.rst``
