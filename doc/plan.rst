@@ -291,6 +291,17 @@ The tree is built from the data flow, in three parts, with a target of about
   tree builder, no more than about 100 um across and balanced to one
   latency target, with the free branches padded where they are shorter.
 
+The edge branches are trimmed as a whole at the tree stage, on estimated
+wires. On routed wires a branch spreads out inside it, so the ECO stage
+measures every port register against the mean arrival on extracted wires
+and trims, leaf by leaf and inside the leaf's own gated or free subtree,
+those more than 35 ps from it: a late register moves alone onto the input
+net of its leaf buffer or of a buffer up to two levels above, a late leaf
+that cannot shed its registers gets a larger buffer, and an early leaf gets
+a delay buffer in front of its own. The trim came into the flow after the
+release candidate of commit 4185631, which does not have it, and has not
+yet been through a complete run (``runs/eco_setup_trim.rst``).
+
 The reset synchronizers, every core-side synchronizer, the reset
 controller and its reset copies run on the free clock, like the port
 registers. A synchronizer behind a closed gate would never see the request
