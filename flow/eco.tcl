@@ -191,14 +191,30 @@ foreach name $trim_nets {
         dict set nets $name $net
     }
 }
-destroy_wires [dict values $nets]
 global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
-puts "ECO nets to route: [dict size $nets]"
+puts "ECO nets with new or moved pins: [dict size $nets]"
 
-# The router runs its own schedule on the rerouted nets, as in the route
-# stage, which leaves no marker there. The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, whose old wires leave the pin no access point. Those nets lose their
-# wires too, and the route is run again.
+# The incremental global route leaves guides on every net, and the detailed
+# router assigns tracks to every guide. On the converged route of the
+# release candidate, with only the changed nets' wires taken out, that gave
+# 2,037,945 markers a third of the way through the router's first pass. A
+# trial that took the wires of 20 nets and the guides of every other net
+# still ran the first pass over the whole block (26 minutes, 47.7 GB) and
+# left 1,420 markers (runs/eco_setup_trim.rst). So every signal and clock
+# wire is taken out and the whole block is routed again from the new
+# guides, as the route stage routes it.
+set all_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        lappend all_nets $net
+    }
+}
+destroy_wires $all_nets
+puts "ECO: wires taken out of [llength $all_nets] nets, the block is routed again"
+
+# The router runs its own schedule, as in the route stage. It stopped with
+# DRT-1231 (a pin without access point) where old wires were kept; those
+# nets would lose their wires and the route would run again.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {

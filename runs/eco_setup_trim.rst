@@ -1,20 +1,54 @@
-ECO with setup repair and a port-register clock trim
-=====================================================
+Setup repair, port-register clock trim and the cost of routing after an ECO
+==========================================================================
 
-What was run
-------------
+Everything here ran on the databases of the release-candidate run of commit
+4185631 (the setup-family RTL, ``make -k signoff THREADS=8`` in a clean clone
+beside a copy of the lock). That run converged its route and was stopped by
+hand in its ECO stage, for the reason given under "ECO reroute". None of the
+figures below has been read by the sign-off command.
 
-The ECO stage of ``flow/eco.tcl`` with two additions, on a copy of the
-routed database of the release-candidate run of commit 4185631 (the
-setup-family RTL; route stage converged to 0 markers). It ran at 4 threads
-beside that run's own ECO and was stopped by hand before its reroute, when
-both processes reached the detailed router: the release candidate's router
-held 44.6 GB and the machine has 47 GB. Every figure below is therefore on
-the extracted parasitics of the routed database, with the resizer's estimate
-on the nets that the ECO changed. Nothing here has been routed, extracted
-again or read by the sign-off command.
+Release-candidate route stage
+-----------------------------
 
-The additions:
+From ``logs/5_2_route.time`` and the router log: 0 markers after 9
+iterations (46,680, 7,557, 5,423, 267, 32, 21, 2, 2, 0), 2 h 43 min 41 s,
+largest resident size 48.8 GB with up to 21 GB in swap.
+
+Extracted, at the start of the ECO stage: setup -235.7 ps at the slow
+corner, hold -76.5 ps at the fast corner, 0 nets with router markers, port
+registers up to 101.1 ps from the mean clock arrival (the trim's own
+measure, ``port_clock_offsets``; the specification allows 50 ps).
+
+ECO reroute
+-----------
+
+The release candidate's ECO (hold and design-rule repair only) added or
+resized 1,807 cells, took the wires off the 3,178 nets on them and ran the
+detailed router. The incremental global route had left guides on every net,
+and the router assigned tracks to all of them (1,571,517 guides, 1.23
+million track wires, as many as in the route stage) over the wires that the
+other nets still had. A third of the way through its first pass it counted
+2,037,945 markers at 44.6 GB, and the run was stopped.
+
+A trial on the same route took the wires of 20 nets and the guides of every
+other net (132,409), so that only 180 guides were left. The router still
+swept the whole block: its first pass took 25 min 49 s at 12 threads and
+47.7 GB, and left 1,420 markers; the second pass was a third of the way
+through after 10 minutes, still at 1,419, when it was stopped.
+
+So on this machine a detailed route after any change costs a full route.
+The ECO stage now takes every signal and clock wire out and routes the block
+again from the new guides, which is the route stage's own, converging path.
+That has not yet run. Repair that can be done before the detailed route is
+moved to the global-route stage (below).
+
+ECO repairs on extracted wires
+------------------------------
+
+The ECO stage with two additions ran at 4 threads on a copy of the routed
+database, beside the release candidate's own ECO, and was stopped before its
+reroute when both reached the router. The figures are on the extracted
+parasitics, with the resizer's estimate on the nets that the ECO changed.
 
 * ``flow/port_clock_trim.tcl``: port registers beyond 35 ps of the mean
   clock arrival are brought in leaf by leaf, inside their own gated or free
@@ -26,23 +60,12 @@ The additions:
 * Setup repair (one pass over every failing endpoint, SLVT within its
   share, no buffer removal) after the design rules and before hold.
 
-Figures
--------
-
-Release-candidate route stage (``logs/5_2_route.time`` and the router log):
-0 markers after 9 iterations (46,680, 7,557, 5,423, 267, 32, 21, 2, 2, 0),
-2 h 43 min 41 s, largest resident size 48.8 GB with up to 21 GB in swap.
-
-Extracted, before the ECO (both ECO logs): setup -235.7 ps at the slow
-corner, hold -76.5 ps at the fast corner, 0 nets with router markers, and
-port registers up to 101.1 ps from the mean (the trim's own measure, ``port_clock_offsets``).
-
 ============================== ===========================================
 Step                           Result (trial log)
 ============================== ===========================================
 Port clock trim                19 leaves beyond 35 ps: 11 registers moved,
                                16 leaf buffers from BUFx12 to BUFx16f, 1
-                               delay buffer (``5_3_eco_port_trim.rpt``)
+                               delay buffer
 Design rules                   264 slew misses: 24 cells resized, 324
                                buffers on 263 nets
 Setup repair                   341 failing endpoints, worst -231.2 ps
@@ -61,21 +84,42 @@ buffer chain behind ``axi_rdata[141]``, took the worst slack from -231.2
 to -91.7 ps: the chain's buffers drive long wires, because hold repair at
 the tree stage found room for them only far from the crowded north edge.
 
-What the trial shows and leaves open
-------------------------------------
+Other findings of these trials:
 
-* Setup repair on the extracted wires closes setup in a few dozen changes.
-  Its result after the reroute and a new extraction is not known.
-* A first attempt with buffer removal stopped in setup repair with
-  GRT-0703 (no segment of the routing reaches the pin) while incremental
-  global routing was open. Buffer removal is left out since.
+* With buffer removal, setup repair stopped with GRT-0703 (no segment of
+  the routing reaches the pin) while incremental global routing was open.
+  Buffer removal is left out since.
 * The trim's edits leave the parasitics estimate inconsistent (EST-0104 at
-  the next repair), so the stage estimates again and reads the extraction
-  over it. On the nets whose pins moved the extraction no longer matches
-  (48 STA-1651 warnings), and the 83.9 ps after the trim is a figure on
-  those mixed wires. Whether the trim brings the port registers within the
-  specification's 50 ps is open until the stage runs through its reroute.
-* ``insert_buffer`` on the routed database stopped in the placer's legal
-  position search (signal 8), as no placer session was open. The trim makes
-  its delay buffer with the timer's edit commands and leaves legalization
-  to the ECO's own detailed placement.
+  the next repair) until it is made again from placement. The ECO stage
+  then reads the extraction over it once more; on the nets whose pins moved
+  the extraction no longer matches (48 STA-1651 warnings), so the 83.9 ps
+  after the trim is a figure on mixed wires.
+* ``insert_buffer`` on a database without a placer session stopped in the
+  placer's legal position search (signal 8). The trim makes its delay
+  buffer with the timer's edit commands and leaves it to the stage's own
+  legalization.
+
+Repair at global route
+----------------------
+
+The same trim and repairs on the release candidate's global-route database,
+with global-route parasitics throughout (a scratch script of 12 threads,
+not the stage itself; hold margin 10 ps, setup margin 10 ps, no cells
+locked while the placer legalized):
+
+======================== ========= ========= ===========================
+Step                     Setup     Hold      Port registers from the
+                         (ps)      (ps)      mean (ps)
+======================== ========= ========= ===========================
+Loaded                   -250.9    -78.2     97.8
+After the trim           -250.8    -49.7     52.3
+After setup repair       -17.8     -49.7     52.3
+After hold repair and    -39.8     -14.3     59.1 (west edge, +16.0 to
+the incremental route                        +59.1 at the slow corner)
+======================== ========= ========= ===========================
+
+Setup repair fixed 868 endpoints (239 cells resized, 207 of them to another
+Vt, 24 buffers), hold repair added 2,238 buffers, and the incremental global
+routes left no overflow. The global-route stage now runs these repairs in
+up to two rounds, with the unchanged cells locked while the placer
+legalizes; its first run is recorded below when it has one.

@@ -288,3 +288,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - \-
      - ``eco_setup_trim.rst``
+   * - repair at global route on the release candidate's global-route database (scratch script, no cells locked)
+     - 4
+     - global route with trim, setup and hold repair
+     - -39.8
+     - -0.24
+     - -14.3
+     - 0
+     - \-
+     - \-
+     - ``eco_setup_trim.rst``

@@ -27,6 +27,20 @@ The table below gives its figures unless a row names another run.
 Since that run, each of the following has been run as far as its record
 says, but none has been through a complete `make signoff`:
 
+* A release-candidate run of commit 4185631 (`make -k signoff` in a clean
+  clone beside a copy of the lock) routed the setup-family RTL to zero
+  router markers in 2 h 44 min, and was stopped in its ECO stage: the
+  detailed router lays out every net that has a guide again, so the ECO's
+  reroute over the kept wires counted over two million markers a third of
+  the way into its first pass. On that route's extraction, setup read
+  -235.7 ps, hold -76.5 ps and the port registers up to 101.1 ps from the
+  mean clock arrival (`runs/eco_setup_trim.rst`). Setup repair on the
+  extracted wires then brought setup to +0.3 ps before a reroute, and the
+  same repairs with a port-register clock trim, run at global route, to
+  -39.8 ps setup, -14.3 ps hold and 59.1 ps port spread with no overflow.
+  The global-route stage now runs those repairs, and the ECO stage routes
+  the whole block again after any change.
+
 * The route stage runs the router to convergence. On the release run's
   global route it reached zero markers, and LVS and routing passed
   (`runs/route_convergence.rst`). The one deck item left, M4.S.2 at the
@@ -127,8 +141,12 @@ The route stage runs the detailed router through its full schedule, with
 tcmalloc preloaded (`make deps` installs Debian's libtcmalloc-minimal4). On
 the release placement it reached zero markers in seven passes and 2 h 55 min
 on a shared machine, with a largest resident size of 44.2 GB and up to
-12 GB more in swap (`runs/route_convergence.rst`). A machine with 48 GB
-therefore needs a swap file of about 40 GB for the route and ECO stages.
+12 GB more in swap (`runs/route_convergence.rst`); on the setup-family RTL
+it took nine passes and 2 h 44 min, with 48.8 GB resident and up to 21 GB
+in swap (`runs/eco_setup_trim.rst`). A machine with 48 GB therefore needs a
+swap file of about 40 GB for the route and ECO stages, and the ECO stage,
+which routes the whole block again after any change, costs as much as the
+route.
 The scripts under `scripts/` and
 `tests/` check what the sign-off command does not measure: drain latency,
 scan shift, idle power, utilization, the SLVT share and the four-state reset
