@@ -71,33 +71,15 @@ set_propagated_clock [all_clocks]
 # Repair on global-route wires
 # Each round trims the port-register clocks, repairs design rules, setup
 # (10 ps margin, SLVT within its share, no buffer removal) and hold (10 ps
-# margin), and routes the changed nets again. Only new and resized cells
-# move when the placer legalizes, so that the other cells keep their routes.
+# margin), legalizes and routes the changed nets again.
 proc stage_figures {} {
     return [list [worst_slack -max -scene slow] [worst_slack -min -scene fast] [port_offset_worst [port_clock_offsets clk]]]
 }
-proc legalize_changed {before} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement {1000 300}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-proc cell_masters {} {
-    set masters {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
+# Every cell may move when the placer legalizes: with the unchanged cells
+# locked, the first run of this stage put the 1,766 hold buffers and the
+# larger leaf buffers far from their nets, and setup fell from -250.9 to
+# -398.3 ps while the port spread stayed at 83.9 ps. Nothing is detail-routed
+# yet, and the incremental route follows every net that the placer moves.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set figures [list [stage_figures]]
 puts [format "Global route before repair: setup %.1f ps, hold %.1f ps, port registers up to %.1f ps" {*}[lindex $figures end]]
@@ -107,22 +89,20 @@ for {set round 1} {$round <= 2} {incr round} {
         break
     }
     if {$port > 35.0} {
-        set before [cell_masters]
         global_route -start_incremental
         trim_port_clocks clk 35.0 $build_dir/reports/5_1_grt_port_trim_$round.rpt
-        legalize_changed $before
+        detailed_placement -max_displacement {1000 300}
         global_route -end_incremental -critical_nets_percentage 0
         # The trim's edits leave the estimate inconsistent (EST-0104 in the
         # next repair) until it is made again from placement first.
         estimate_parasitics -placement
         estimate_parasitics -global_routing
     }
-    set before [cell_masters]
     repair_electrical 10
     repair_setup -setup_margin 10 -repair_tns 100 -max_passes 1 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin 10
     global_route -start_incremental
-    legalize_changed $before
+    detailed_placement -max_displacement {1000 300}
     file delete -force $build_dir/reports/5_1_grt_repair_congestion.rpt
     global_route -end_incremental -critical_nets_percentage 0 \
         -congestion_report_file $build_dir/reports/5_1_grt_repair_congestion.rpt

@@ -120,6 +120,14 @@ the incremental route                        +59.1 at the slow corner)
 
 Setup repair fixed 868 endpoints (239 cells resized, 207 of them to another
 Vt, 24 buffers), hold repair added 2,238 buffers, and the incremental global
-routes left no overflow. The global-route stage now runs these repairs in
-up to two rounds, with the unchanged cells locked while the placer
-legalizes; its first run is recorded below when it has one.
+routes left no overflow.
+
+The global-route stage then took these repairs in up to two rounds. Its
+first run (``flow/grt.tcl`` of commit 2d26ec9, 12 threads, from the release
+candidate's tree-stage database) locked the unchanged cells while the placer
+legalized, as the ECO stage does on a routed block. Round 1 ended at setup
+-398.3 ps, hold -14.4 ps and port registers up to 83.9 ps: with
+the other cells locked, the 1,766 hold buffers and the larger leaf buffers
+were legalized far from their nets. The run was stopped in round 2, and the
+stage now lets every cell move, as the scratch script did. That version's
+run had not finished when these figures were written.

@@ -298,3 +298,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - \-
      - ``eco_setup_trim.rst``
+   * - global-route stage of commit 2d26ec9 (repair rounds with unchanged cells locked) from the release candidate's tree-stage database, stopped in round 2
+     - 4
+     - global route, repair round 1
+     - -398.3
+     - \-
+     - -14.4
+     - 0
+     - \-
+     - \-
+     - ``eco_setup_trim.rst``
