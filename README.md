@@ -75,10 +75,10 @@ stage for the RTL of commit ca2df7d, `runs/setup_families_rtl.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 | release run of cbf41bd; CI on a fresh clone of commit 491ebac |
-| Bench runs passing | all | 15 of 15 items | release run of cbf41bd; CI on a fresh clone of commit 491ebac |
-| Line and branch coverage | 90% and 90% | 99.38% and 98.58% | CI on a fresh clone of commit 491ebac |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 (93.3% and 85.0% by the own bench alone), one survivor listed below | CI on a fresh clone of commit 491ebac |
+| Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 | release run of cbf41bd; CI on a fresh clone of commit 2d26ec9 |
+| Bench runs passing | all | 15 of 15 items | release run of cbf41bd; CI on a fresh clone of commit 2d26ec9 |
+| Line and branch coverage | 90% and 90% | 99.38% and 98.58% | CI on a fresh clone of commit 2d26ec9 |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 (93.3% and 85.0% by the own bench alone, measured on commit 491ebac), one survivor listed below | CI on a fresh clone of commit 2d26ec9 |
 | Drain access, every bank | at most 5 cycles | 4 register stages on the final netlist | `tests/drain_latency/run.sh` |
 | Synthesized cells | at most 144,000 | 121,928 (117,510 for commit ca2df7d) | `synth_stat.txt`; `runs/setup_families_rtl.rst` |
 | Utilization at the outline | 54% | 54.38% | `scripts/check_utilization.tcl` |
@@ -110,8 +110,8 @@ pointer and the staging lane pick are caught by the tests described in
 count at a release.
 
 Every open item stands in `signoff/pending` with its figure or reason.
-CI passed on a fresh clone of commit 491ebac in 19 minutes, niced beside
-other jobs on a shared machine. It places without the timing-driven passes,
+CI passed on a fresh clone of commit 2d26ec9 in 16 minutes, niced beside
+a flow run on the same machine. It places without the timing-driven passes,
 which the release build keeps.
 
 ## Layout of the repository
