@@ -129,5 +129,13 @@ legalized, as the ECO stage does on a routed block. Round 1 ended at setup
 -398.3 ps, hold -14.4 ps and port registers up to 83.9 ps: with
 the other cells locked, the 1,766 hold buffers and the larger leaf buffers
 were legalized far from their nets. The run was stopped in round 2, and the
-stage now lets every cell move, as the scratch script did. That version's
-run had not finished when these figures were written.
+stage now lets every cell move, as the scratch script did.
+
+A run of that version (commit a14ec42, 12 threads, same database) started
+at 20:00. In round 1 the trim made the same 19 leaf changes, setup repair
+took 852 failing endpoints to one at -6.4 ps (``u_axi.rdata_q[141]``; 267
+cells resized, 233 of them to another Vt, 28 buffers), and hold repair took
+2,594 failing endpoints (worst -96.8 ps) to +10.0 ps, the margin, with 718
+buffers in about an hour, against 8 minutes in the scratch script. Its
+figures after the incremental route of round 1 had not been written when
+this record was; the run was still going.
