@@ -136,6 +136,9 @@ at 20:00. In round 1 the trim made the same 19 leaf changes, setup repair
 took 852 failing endpoints to one at -6.4 ps (``u_axi.rdata_q[141]``; 267
 cells resized, 233 of them to another Vt, 28 buffers), and hold repair took
 2,594 failing endpoints (worst -96.8 ps) to +10.0 ps, the margin, with 718
-buffers in about an hour, against 8 minutes in the scratch script. Its
-figures after the incremental route of round 1 had not been written when
-this record was; the run was still going.
+buffers in about an hour, against 8 minutes in the scratch script. The placer's
+legalization then moved the design's wire length by 4%, and more than 20
+minutes into the incremental global route that followed, the router was
+taking non-default rules off clock nets to reduce congestion (GRT-0273 on
+``net21973``). Its figures after that route had not been written when this
+record was; the run was still going.
