@@ -142,25 +142,20 @@ puts [format "scan_en hold buffers: %d, shift-mode hold %.1f ps" $scan_enable_bu
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Only new and resized cells may move. The rest are locked while the placer
-# legalizes, so that their routes stand.
+# Every cell may move while the placer legalizes. The whole block is routed
+# again below, so no route is kept that a moved cell would break, and with
+# the unchanged cells locked the same legalization at global route put the
+# hold buffers and the larger leaf buffers far from their nets: setup fell
+# from -250.9 to -398.3 ps (runs/eco_setup_trim.rst).
 set touched {}
-set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
         continue
     }
     lappend touched $inst
 }
 detailed_placement -max_displacement {1000 300}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 global_connect
 puts "ECO cells new or resized: [llength $touched]"
