@@ -487,3 +487,16 @@ which is 1.06 mW or about 6,400 cells of SLVT (4.9% of the 130,400 cells of
 the release run). We take 4%, about 5,200 cells, which gives 13.2%. Where
 setup repair would go over the share, the SLVT cells with the most slack go
 back to LVT.
+
+The kit's LVT, RVT and SLVT versions of a cell share their outline, pins
+and obstructions and differ only in the threshold-voltage layers, so a swap
+between them keeps every routed wire. After the ECO stage has routed the
+block again, a threshold-voltage stage makes only such swaps, on a fresh
+extraction: one step faster (RVT to LVT, LVT to SLVT within the share) on
+the logic of every failing setup path, then one step slower on the logic of
+every failing hold path where the cell keeps 20 ps of setup slack. Flops,
+clock gates and the capture cell of each path are left alone, and so are
+the RVT half adder, XOR and XNOR, whose slow and fast libraries disagree on
+their arcs. After each pass, swaps on the worst paths are undone until
+neither worst slack lies below where the pass found it, and the stage stops
+with an error if any cell changed other than by its threshold voltage.
