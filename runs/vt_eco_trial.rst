@@ -68,5 +68,10 @@ only to masters that the database holds.
 
 The stage checks itself at its end: it stops with an error if any cell is
 new or changed other than by its threshold voltage, or if either worst
-slack reads worse than at its start. The second guard stopped runs 1 to 5;
-the first has not yet been seen to fail on a bad input.
+slack reads worse than at its start. The second guard stopped runs 1 to 5.
+The first was seen to fail on a bad input: a copy of the committed script,
+run outside the repository on an unrouted tree-stage database with the
+placement estimate in place of the extraction and the passes left out,
+sized one inverter up before the check and stopped with::
+
+    Error: vt_eco.tcl, 274 threshold-voltage ECO: _116046_ changed from INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L
