@@ -308,3 +308,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - \-
      - ``eco_setup_trim.rst``
+   * - threshold-voltage stage on the converged route of the release candidate, before any ECO repair
+     - 4
+     - threshold-voltage swaps on extracted wires
+     - -24.1
+     - -0.02
+     - -76.5
+     - \-
+     - 0 markers (route unchanged)
+     - \-
+     - ``vt_eco_trial.rst``

@@ -35,12 +35,22 @@ says, but none has been through a complete `make signoff`:
   the way into its first pass. On that route's extraction, setup read
   -235.7 ps, hold -76.5 ps and the port registers up to 101.1 ps from the
   mean clock arrival (`runs/eco_setup_trim.rst`). Setup repair on the
-  extracted wires then brought setup to +0.3 ps before a reroute, and the
-  same repairs with a port-register clock trim, run at global route, to
-  -39.8 ps setup, -14.3 ps hold and 59.1 ps port spread with no overflow.
-  The global-route stage now runs those repairs, and the ECO stage routes
-  the whole block again after any change.
-
+  extracted wires then brought setup to +0.3 ps before a reroute. The same
+  repairs with a port-register clock trim, run at global route, reached
+  -39.8 ps setup, -14.3 ps hold and 59.1 ps port spread with no overflow in
+  a scratch script, but the stage built on them never finished a run (its
+  incremental global route met congestion after the first round), so the
+  global-route stage is back to the plain route and those repairs are kept
+  on the branch `grt-repair`.
+* The ECO stage now runs the trim and the repairs on extracted wires, lets
+  every cell move while the placer legalizes, and routes the whole block
+  again. After it, a threshold-voltage stage swaps cells only between their
+  LVT, RVT and SLVT versions, which share every pin and obstruction and so
+  keep the routed wires. On the converged route above it took setup from
+  -235.7 ps to -24.1 ps with 1,087 swaps and left hold at -76.5 ps, which
+  clock skew sets (`runs/vt_eco_trial.rst`). The release candidate, pulled
+  to these changes, kept its converged route and ran the new ECO stage; its
+  reroute was in progress when this README was written.
 * The route stage runs the router to convergence. On the release run's
   global route it reached zero markers, and LVS and routing passed
   (`runs/route_convergence.rst`). The one deck item left, M4.S.2 at the
@@ -146,7 +156,7 @@ it took nine passes and 2 h 44 min, with 48.8 GB resident and up to 21 GB
 in swap (`runs/eco_setup_trim.rst`). A machine with 48 GB therefore needs a
 swap file of about 40 GB for the route and ECO stages, and the ECO stage,
 which routes the whole block again after any change, costs as much as the
-route.
+route or more. The threshold-voltage stage after it needs no router.
 The scripts under `scripts/` and
 `tests/` check what the sign-off command does not measure: drain latency,
 scan shift, idle power, utilization, the SLVT share and the four-state reset
@@ -159,7 +169,7 @@ make synth            # ORFS synthesis at the slow corner
 make check-gates      # one gate level, reset copies and free-clock synchronizers in the synthesized netlist
 make global-place     # floorplan, macros, pins, grid, taps, scan, global placement
 make place            # timing repair after global placement
-make gds              # clock tree, global and detailed route, ECO, final stage, GDS
+make gds              # clock tree, global and detailed route, ECO, threshold-voltage ECO, final stage, GDS
 make views            # hand-off views: GDS, abstract LEF, Liberty and SPEF by corner, netlist, SDC by mode
 make check-views      # reads every view back, and damaged copies that must fail
 make own-checks       # gate structure, drain latency, four-state, random-start reset, scan shift, idle power, utilization, SLVT, views
