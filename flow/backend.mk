@@ -17,10 +17,9 @@ ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libtcmalloc_minimal.so.4
 ROUTE_ENV = $(if $(wildcard $(ROUTE_MALLOC)),,$(error $(ROUTE_MALLOC) is missing: run make deps)) \
     LD_PRELOAD=$(ROUTE_MALLOC) /usr/bin/time -v -o $(BUILD)/logs/$(1).time
 $(eval $(call stage,5_2_route,5_1_grt.odb,route,,$(ROUTE_MALLOC),$$(call ROUTE_ENV,5_2_route)))
-$(eval $(call stage,5_3_eco,5_2_route.odb,eco,scripts/clock_report.tcl flow/port_clock_trim.tcl,$(ROUTE_MALLOC),$$(call ROUTE_ENV,5_3_eco)))
-# Threshold-voltage swaps only, which keep every routed wire
-$(eval $(call stage,5_4_vt,5_3_eco.odb,vt_eco,scripts/clock_report.tcl))
-$(eval $(call stage,6_final,5_4_vt.odb,final,scripts/clock_report.tcl))
+# The ECO makes threshold-voltage swaps only, which keep every routed wire
+$(eval $(call stage,5_3_eco,5_2_route.odb,eco,scripts/clock_report.tcl))
+$(eval $(call stage,6_final,5_3_eco.odb,final,scripts/clock_report.tcl))
 
 # The final stage also writes the DEF, netlist and SPEF
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
@@ -32,12 +31,11 @@ $(BUILD)/6_final_gds.sig: $(BUILD)/6_final.odb FORCE
 $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
 	$(PYTHON_EXE) flow/gds.py $(BUILD) 2>&1 | tee $(BUILD)/logs/6_gds.log
 
-.PHONY: cts grt route eco vt final gds
+.PHONY: cts grt route eco final gds
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
-vt: $(BUILD)/5_4_vt.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 

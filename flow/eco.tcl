@@ -1,273 +1,417 @@
-# ECO on the routed database: timing and electrical repair on extracted parasitics
+# ECO on the routed database: threshold-voltage swaps only
+#
+# The kit's LVT, RVT and SLVT versions of a cell have the same outline, pins
+# and obstructions and differ only in their threshold-voltage layers, so a
+# swap between them keeps every routed wire and needs no router. Any other
+# change after the route costs a second full route, which on this machine
+# did not converge in useful time (runs/eco_reroute.rst). This stage makes
+# only such swaps, on extracted parasitics: faster versions on the cells of
+# failing setup paths (SLVT within its share), then slower versions on the
+# cells of failing hold paths where setup allows. It stops with an error if
+# any cell changes in any other way, or if it leaves either worst slack
+# below where it found it.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/scripts/clock_report.tcl
-source $flow_dir/port_clock_trim.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route
 
 set block [ord::get_db_block]
 
-# Extracted parasitics
-# ASAP7's extraction rules hold one corner, so both STA corners read the same
-# SPEF. Each corner must read it on its own, or the fast corner keeps the
-# estimate and hold reads a few ps off. The placement estimate is made first
-# and the SPEF then overrides it on every net. Without an estimate the
-# resizer gives every net that it builds or changes no wire at all (EST-0027).
+# Extracted parasitics. ASAP7 has one set of extraction rules, so both
+# corners read the same SPEF, each on its own: read together, the fast
+# corner kept the estimate and hold read a few ps off. The placement
+# estimate is made first so that no net is left without parasitics.
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
-
-proc extract_and_read {spef} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
-extract_and_read $build_dir/reports/5_3_eco_before.spef
-
-# Markers that the router left, by net
-proc marker_nets {report} {
-    set nets {}
-    if {![file exists $report]} {
-        return $nets
-    }
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
-                if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-                    dict set nets $name 1
-                }
-            }
-        }
-    }
-    close $file
-    return [dict keys $nets]
-}
-
-set setup_before [worst_slack -max -scene slow]
-set hold_before [worst_slack -min -scene fast]
-set marked [marker_nets $build_dir/reports/5_2_route_drc.rpt]
-set port_trim_limit 35.0
-set port_offset_before [port_offset_worst [port_clock_offsets clk]]
-puts [format "Before: setup %.1f ps (slow), hold %.1f ps (fast), %d nets with router markers, port registers up to %.1f ps from the mean" \
-    $setup_before $hold_before [llength $marked] $port_offset_before]
-
-if {$setup_before >= 0 && $hold_before >= 0 && ![llength $marked] && $port_offset_before <= $port_trim_limit} {
-    puts "Nothing to repair"
-    write_stage 5_3_eco
-    exit
-}
-
-# Repair
-# Global routing is opened first, so that it follows every net that the
-# repair changes.
-global_route -start_incremental
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# Port-register clock trim, on the extracted clock arrivals (see
-# port_clock_trim.tcl). Its edits leave the parasitics estimate inconsistent
-# (EST-0104 in the next repair), so the estimate is made again and the
-# extraction read over it once more. The nets that the trim changed keep the
-# estimate where the extraction no longer matches their pins; they are
-# routed and extracted again below.
-set trim_nets [trim_port_clocks clk $port_trim_limit $build_dir/reports/5_3_eco_port_trim.rpt]
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/reports/5_3_eco.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/reports/5_3_eco_before.spef
+    read_spef -corner $corner $build_dir/reports/5_3_eco.spef
 }
-set port_offset_trim [port_offset_worst [port_clock_offsets clk]]
 
-# Design rules first, then setup, then hold. The slew margin covers the nets
-# that the ECO routes again. Setup repair takes one pass over every failing
-# endpoint, with SLVT within its share, on the extracted wires: at global
-# route the worst paths were the AXI read data inputs behind hold buffers
-# on long wires, the W data outputs behind small drivers and the quad data
-# select, which repair at the tree stage saw on estimated wires only.
-repair_electrical 10
-# Buffer removal is left out: removing a buffer on a routed net stopped the
-# incremental global route with GRT-0703 (no segment reaches the pin).
-repair_setup -setup_margin 0 -repair_tns 100 -max_passes 1 -skip_buffer_removal -verbose
-set setup_repaired [worst_slack -max -scene slow]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5 -verbose
-puts [format "After repair, before the reroute: setup %.1f ps (slow), hold %.1f ps (fast), port registers up to %.1f ps from the mean" \
-    [worst_slack -max -scene slow] [worst_slack -min -scene fast] [port_offset_worst [port_clock_offsets clk]]]
-
-# Shift-mode hold on scan_en
-# In shift mode scan_en is free and its minimum input delay is zero, counted
-# from the mean clock arrival, so the buffer tree from placement must be
-# slower than the latest register clock. Where it is not, at either corner,
-# hold buffers go in behind the port's own buffer, ahead of the whole tree,
-# until every scan_en path holds 40 ps. Sign-off read such paths 17 ps worse
-# than this stage did in the first sign-off. Shift setup has nanoseconds to
-# spare, and in functional mode scan_en is constant.
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
-proc scan_enable_hold {} {
-    set worst 1e9
-    foreach scene {slow fast} {
-        foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $scene] {
-            set worst [expr {min($worst, [get_property $path slack])}]
-        }
+proc vt_of {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+        return {}
     }
-    return $worst
+    return [list $base $vt]
 }
-set dbu [$block getDbUnitsPerMicron]
-set head_net [[$block findBTerm scan_en] getNet]
-set head_box [[$block findBTerm scan_en] getBBox]
-set port_loads [$head_net getITerms]
-if {[llength $port_loads] == 1 && [regexp {^BUF} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
-    set port_buffer [[lindex $port_loads 0] getInst]
-    set head_net [[$port_buffer findITerm Y] getNet]
-    set head_box [$port_buffer getBBox]
-}
-set head_location [list [expr {([$head_box xMin] + [$head_box xMax]) / 2.0 / $dbu}] \
-    [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]]
-set scan_enable_buffers 0
-while {[scan_enable_hold] < 40.0} {
-    if {$scan_enable_buffers >= 8} {
-        error "scan_en still misses shift-mode hold by [format %.1f [scan_enable_hold]] ps after $scan_enable_buffers buffers"
-    }
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [$head_net getName] \
-        -buffer_name scan_en_hold -location $head_location
-    incr scan_enable_buffers
-}
-puts [format "scan_en hold buffers: %d, shift-mode hold %.1f ps" $scan_enable_buffers [scan_enable_hold]]
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Every cell may move while the placer legalizes. The whole block is routed
-# again below, so no route is kept that a moved cell would break, and with
-# the unchanged cells locked the same legalization at global route put the
-# hold buffers and the larger leaf buffers far from their nets: setup fell
-# from -250.9 to -398.3 ps (runs/eco_setup_trim.rst).
-set touched {}
+# One step faster or slower, or nothing
+array set faster_vt {R L L SL}
+array set slower_vt {SL L L R}
+
+set slvt_allowed 0
+set cell_count 0
+set slvt_count 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
         continue
     }
-    lappend touched $inst
+    incr cell_count
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_count
+    }
 }
-detailed_placement -max_displacement {1000 300}
-check_placement -verbose
-global_connect
-puts "ECO cells new or resized: [llength $touched]"
+set slvt_allowed [expr {int($::slvt_share_limit / 100.0 * $cell_count)}]
 
-# Reroute
-# The wires of every net on a new or resized cell are taken out and routed
-# again from fresh guides.
-proc destroy_wires {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set nets {}
-foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-foreach name $trim_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set nets $name $net
-    }
-}
-global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
-puts "ECO nets with new or moved pins: [dict size $nets]"
 
-# The incremental global route leaves guides on every net, and the detailed
-# router assigns tracks to every guide. On the converged route of the
-# release candidate, with only the changed nets' wires taken out, that gave
-# 2,037,945 markers a third of the way through the router's first pass. A
-# trial that took the wires of 20 nets and the guides of every other net
-# still ran the first pass over the whole block (26 minutes, 47.7 GB) and
-# left 1,420 markers (runs/eco_setup_trim.rst). So every signal and clock
-# wire is taken out and the whole block is routed again from the new
-# guides, as the route stage routes it.
-set all_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        lappend all_nets $net
+# Instances on the data part of a path: the launch register and the logic.
+# The capture cell is left alone, since for a clock gate it would change
+# the clock of every register behind it.
+proc path_instances {path_end} {
+    set names {}
+    set end_inst ""
+    set end_pin [get_property $path_end endpoint]
+    if {![$end_pin is_top_level_port]} {
+        set end_inst [get_full_name [$end_pin instance]]
     }
-}
-destroy_wires $all_nets
-puts "ECO: wires taken out of [llength $all_nets] nets, the block is routed again"
-
-# The router runs its own schedule, as in the route stage. It stopped with
-# DRT-1231 (a pin without access point) where old wires were kept; those
-# nets would lose their wires and the route would run again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $build_dir/reports/5_3_eco_drc.rpt \
-            -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set blocked {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
             continue
         }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend blocked [$iterm getNet]
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        if {$name ne $end_inst} {
+            dict set names $name $inst
         }
     }
-    if {$attempt >= 3 || ![llength $blocked]} {
-        error "ECO route failed: $message"
-    }
-    puts "Route attempt $attempt stopped on [llength $blocked] pins without access, their nets are routed again"
-    global_route -start_incremental
-    destroy_wires $blocked
-    global_route -end_incremental -critical_nets_percentage 0
+    return [dict values $names]
 }
 
-if {![design_is_routed]} {
-    error "ECO route leaves unrouted nets"
+# Swap an instance to the given threshold voltage; returns the old master
+# The kit's RVT libraries at FF and SS disagree on the arcs of the half
+# adder and the two-input XOR and XNOR (STA-1111 when the libraries are
+# read). With such cells swapped in, the worst slack of the design read
+# -1,348 ps where no path reported under -24.1 ps, so they are never a
+# target of a swap.
+set vt_barred {HAxp5_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R
+    XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XOR2xp5_ASAP7_75t_R}
+
+proc swap_vt {inst vt} {
+    set master [get_property $inst ref_name]
+    lassign [vt_of $master] base old
+    if {"${base}$vt" in $::vt_barred || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $base]} {
+        return {}
+    }
+    # A master that the database lacks crashes the swap (signal 11 in
+    # dbInst::swapMaster), so the target must be there.
+    set cell [lindex [get_lib_cells */${base}$vt] 0]
+    if {$cell eq "" || [[ord::get_db] findMaster ${base}$vt] eq "NULL"} {
+        return {}
+    }
+    replace_cell $inst $cell
+    set ::swapped_inst([get_full_name $inst]) $inst
+    return $master
 }
-set markers [drt::detailed_route_num_drvs]
-set antenna_violations [check_antennas -report_file $build_dir/reports/5_3_eco_antennas.rpt]
+
+proc restore_master {inst master} {
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+}
+
+# While the worst slack of the kind being kept lies below its floor, the
+# swaps of this pass on the worst path are undone, path by path.
+proc undo_on_worst_paths {delay scene floor swaps_var} {
+    upvar 1 $swaps_var swaps
+    set undone 0
+    for {set round 0} {$round < 200} {incr round} {
+        if {[wns $delay $scene] >= $floor} {
+            break
+        }
+        set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+        set hits 0
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $swaps $name]} {
+                if {$round < 3} {
+                    puts [format "Undone on the worst %s path (%.1f ps): %s, %s back to %s" $delay \
+                        [wns $delay $scene] $name [get_property [$pin instance] ref_name] [dict get $swaps $name]]
+                }
+                restore_master [$pin instance] [dict get $swaps $name]
+                dict unset swaps $name
+                incr hits
+            }
+        }
+        if {!$hits} {
+            break
+        }
+        incr undone $hits
+    }
+    return $undone
+}
+
+# Worst slack from the worst reported path. After cell swaps the resizer's
+# running worst slack drifted from every path: a pass that was undone in
+# full left worst_slack at -621.6 ps where the worst path read -24.1 ps.
+proc wns {delay scene} {
+    set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+    if {$path_end eq ""} {
+        return 1e9
+    }
+    return [get_property $path_end slack]
+}
+
+proc tns {delay scene} {
+    set total 0.0
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+        set total [expr {$total + [get_property $path_end slack]}]
+    }
+    return $total
+}
+
+# The worst path of a kind, cell by cell, across every path group
+proc report_worst_path {delay scene} {
+    set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+    if {$path_end eq ""} {
+        return
+    }
+    puts [format "Worst %s path at %s: %.1f ps, %s to %s" $delay $scene [get_property $path_end slack] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set master ""
+        if {![$pin is_top_level_port]} {
+            set master [get_property [$pin instance] ref_name]
+        }
+        puts [format "    %8.1f  %s %s" [get_property $point arrival] [get_full_name $pin] $master]
+    }
+}
+
+proc output_slack {inst minmax} {
+    set slack 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set value [get_property $pin slack_$minmax]
+        if {$value ne "" && $value < $slack} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+
+set setup_before [wns max slow]
+set hold_before [wns min fast]
+puts [format "Before: setup %.1f ps (slow), hold %.1f ps (fast), SLVT %d of %d (limit %d)" \
+    $setup_before $hold_before $slvt_count $cell_count $slvt_allowed]
+
+# Each pass gathers the cells of every failing path, reads the slack of
+# their outputs, swaps them all, reads again and undoes what broke, so that
+# timing is updated a few times per pass and not once per cell.
+proc failing_path_cells {delay scene} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 20000 \
+        -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+        foreach inst [path_instances $path_end] {
+            dict set cells [get_full_name $inst] $inst
+        }
+    }
+    return $cells
+}
+
+proc count_slvt {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# After each pass, neither worst slack may lie below where the pass found
+# it: swaps on the worst paths are undone until both stand again.
+proc settle_pass {swaps_var setup_floor hold_floor} {
+    upvar 1 $swaps_var swaps
+    set undone 0
+    for {set round 0} {$round < 4} {incr round} {
+        set hits [undo_on_worst_paths max slow $setup_floor swaps]
+        incr hits [undo_on_worst_paths min fast $hold_floor swaps]
+        incr undone $hits
+        if {!$hits} {
+            break
+        }
+    }
+    # Where the worst slack still lies below its floor and no reported path
+    # names a swapped cell, the whole pass is undone.
+    if {[wns max slow] < $setup_floor || [wns min fast] < $hold_floor} {
+        puts [format "Pass undone: setup %.1f ps against %.1f ps, hold %.1f ps against %.1f ps, and the worst paths hold no swapped cell" \
+            [wns max slow] $setup_floor [wns min fast] $hold_floor]
+        report_worst_path max slow
+        dict for {name old} $swaps {
+            restore_master $::swapped_inst($name) $old
+            incr undone
+        }
+        set swaps {}
+    }
+    return $undone
+}
+
+# Setup: faster versions on the cells of every failing path, the cells with
+# the least slack first, so that the SLVT share goes where it counts. A swap
+# is undone where it leaves a hold miss on the cell's own output that was
+# not there before.
+set setup_swaps 0
+set setup_undone 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set setup_start [wns max slow]
+    set hold_start [wns min fast]
+    set cells [failing_path_cells max slow]
+    set candidates {}
+    dict for {name inst} $cells {
+        lassign [vt_of [get_property $inst ref_name]] base vt
+        if {$vt ne "" && [info exists faster_vt($vt)]} {
+            lappend candidates [list $inst $faster_vt($vt) [output_slack $inst max] [output_slack $inst min]]
+        }
+    }
+    set slvt_count [count_slvt]
+    set swaps {}
+    set hold_was {}
+    foreach entry [lsort -real -index 2 $candidates] {
+        lassign $entry inst to setup_was hold
+        if {$to eq "SL" && $slvt_count >= $slvt_allowed} {
+            continue
+        }
+        set old [swap_vt $inst $to]
+        if {$old eq ""} {
+            continue
+        }
+        if {$to eq "SL"} {
+            incr slvt_count
+        }
+        dict set swaps [get_full_name $inst] $old
+        dict set hold_was [get_full_name $inst] [list $inst $hold]
+    }
+    set made [dict size $swaps]
+    set undone 0
+    dict for {name entry} $hold_was {
+        lassign $entry inst hold
+        set hold_now [output_slack $inst min]
+        if {$hold_now < 0 && $hold_now < $hold} {
+            restore_master $inst [dict get $swaps $name]
+            dict unset swaps $name
+            incr undone
+        }
+    }
+    incr undone [settle_pass swaps $setup_start $hold_start]
+    incr setup_swaps [dict size $swaps]
+    incr setup_undone $undone
+    puts [format "Setup pass %d: %d cells on failing paths, %d swaps, %d undone; setup %.1f ps, hold %.1f ps, SLVT %d" \
+        $pass [dict size $cells] $made $undone \
+        [wns max slow] [wns min fast] [count_slvt]]
+    if {![dict size $swaps]} {
+        break
+    }
+}
+
+# Hold: slower versions on the cells of every failing hold path, where the
+# cell keeps at least 20 ps of setup slack. Swaps that leave a cell under
+# that are undone.
+set hold_swaps 0
+set hold_undone 0
+set setup_keep 20.0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set setup_start [wns max slow]
+    set hold_start [wns min fast]
+    set cells [failing_path_cells min fast]
+    set chosen {}
+    dict for {name inst} $cells {
+        lassign [vt_of [get_property $inst ref_name]] base vt
+        if {$vt eq "" || ![info exists slower_vt($vt)]} {
+            continue
+        }
+        if {[output_slack $inst max] < $setup_keep + 10.0} {
+            continue
+        }
+        lappend chosen [list $inst $slower_vt($vt)]
+    }
+    set swaps {}
+    foreach entry $chosen {
+        lassign $entry inst to
+        set old [swap_vt $inst $to]
+        if {$old ne ""} {
+            dict set swaps [get_full_name $inst] $old
+        }
+    }
+    set made [dict size $swaps]
+    set undone 0
+    foreach entry $chosen {
+        lassign $entry inst to
+        set name [get_full_name $inst]
+        if {[dict exists $swaps $name] && [output_slack $inst max] < $setup_keep} {
+            restore_master $inst [dict get $swaps $name]
+            dict unset swaps $name
+            incr undone
+        }
+    }
+    incr undone [settle_pass swaps [expr {min($setup_start, 0.0)}] $hold_start]
+    incr hold_swaps [dict size $swaps]
+    incr hold_undone $undone
+    puts [format "Hold pass %d: %d cells on failing paths, %d swaps, %d undone; setup %.1f ps, hold %.1f ps" \
+        $pass [dict size $cells] $made $undone \
+        [wns max slow] [wns min fast]]
+    if {![dict size $swaps]} {
+        break
+    }
+}
+set slvt_count [count_slvt]
+
+# Every change must be a threshold-voltage swap of the same cell
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name]} {
+        error "threshold-voltage ECO: $name is new"
+    }
+    set was [dict get $masters_before $name]
+    if {$now eq $was} {
+        continue
+    }
+    if {[lindex [vt_of $now] 0] ne [lindex [vt_of $was] 0] || [lindex [vt_of $now] 0] eq ""} {
+        error "threshold-voltage ECO: $name changed from $was to $now"
+    }
+    incr swapped
+}
+if {[dict size $masters_before] != [llength [$block getInsts]]} {
+    error "threshold-voltage ECO: the instance count changed"
+}
+
+# The final figures are read on the extraction alone, read again over
+# whatever the swaps left in the parasitics.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/reports/5_3_eco.spef
+}
+set setup_after [wns max slow]
+set hold_after [wns min fast]
+if {$setup_after < $setup_before - 0.05 || $hold_after < $hold_before - 0.05} {
+    report_worst_path max slow
+    report_worst_path min fast
+    error [format "threshold-voltage ECO made timing worse: setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        $setup_before $setup_after $hold_before $hold_after]
+}
 
 write_stage 5_3_eco
-
-# Figures after the ECO, on fresh extraction
-extract_and_read $build_dir/reports/5_3_eco_after.spef
-set setup_after [worst_slack -max -scene slow]
-set hold_after [worst_slack -min -scene fast]
 
 utl::teeFileBegin $build_dir/reports/eco.rpt
 puts [format "%-22s %10s %10s" "" before after]
 puts [format "%-22s %10.1f %10.1f" "setup WNS slow (ps)" $setup_before $setup_after]
 puts [format "%-22s %10.1f %10.1f" "hold WNS fast (ps)" $hold_before $hold_after]
-puts [format "%-22s %10.1f %10.1f" "port offset (ps)" $port_offset_before [port_offset_worst [port_clock_offsets clk]]]
-puts [format "Estimated before the reroute: port offset %.1f ps after the trim, setup %.1f ps after setup repair" $port_offset_trim $setup_repaired]
-puts [format "%-22s %10d %10d" "nets with markers" [llength $marked] [llength [marker_nets $build_dir/reports/5_3_eco_drc.rpt]]]
-puts "ECO cells new or resized: [llength $touched], nets routed again: [dict size $nets]"
-puts "Router markers: $markers, antenna violations: $antenna_violations"
+puts "Cells swapped: $swapped (setup passes $setup_swaps kept, $setup_undone undone; hold passes $hold_swaps kept, $hold_undone undone)"
+puts [format "SLVT cells: %d of %d (%.2f%%, limit %.1f%%)" $slvt_count $cell_count \
+    [expr {100.0 * $slvt_count / $cell_count}] $::slvt_share_limit]
 foreach corner {slow fast} {
     puts [format "%-5s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f ps" $corner \
-        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+        [wns max $corner] [tns max $corner] [wns min $corner] [tns min $corner]]
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -digits 1
