@@ -292,15 +292,12 @@ The tree is built from the data flow, in three parts, with a target of about
   latency target, with the free branches padded where they are shorter.
 
 The edge branches are trimmed as a whole at the tree stage, on estimated
-wires. On routed wires a branch spreads out inside it, so the ECO stage
-measures every port register against the mean arrival on extracted wires
-and trims, leaf by leaf and inside the leaf's own gated or free subtree,
-those more than 35 ps from it: a late register moves alone onto the input
-net of its leaf buffer or of a buffer up to two levels above, a late leaf
-that cannot shed its registers gets a larger buffer, and an early leaf gets
-a delay buffer in front of its own. The trim came into the flow after the
-release candidate of commit 4185631, which does not have it, and has not
-yet been through a complete run (``runs/eco_setup_trim.rst``).
+wires. On routed wires a branch spreads out inside it, and on the converged
+route of the setup-family RTL the port registers arrived up to 101.1 ps
+from the mean on extraction. A trim of single leaves on extracted wires
+(branch ``eco-reroute``) brought that to 83.9 ps, estimated, but needs a
+second route, which did not converge (``runs/eco_reroute.rst``), so it is
+not in the flow.
 
 The reset synchronizers, every core-side synchronizer, the reset
 controller and its reset copies run on the free clock, like the port
@@ -385,9 +382,11 @@ holds ``scan_en`` at 0, so the resizer never touches the tree.
 In shift mode ``scan_en`` has a minimum input delay of zero from the mean
 clock arrival. Its tree must therefore be slower than the latest register
 clock less the mean, plus the hold time and the 8 ps of uncertainty, at the
-fast corner as well as the slow one. The ECO stage measures this on
-extracted parasitics and puts delay cells right after the port buffer where
-the tree falls short of 40 ps of slack.
+fast corner as well as the slow one. On the extraction of the converged
+route of the setup-family RTL its worst shift-mode hold was 112.0 ps
+(``runs/eco_reroute.rst``). The ECO stage no longer adds delay cells behind
+the port buffer, since it adds no cells at all; the sign-off timing check
+covers shift mode.
 
 Port budgets
 ------------
@@ -490,9 +489,8 @@ back to LVT.
 
 The kit's LVT, RVT and SLVT versions of a cell share their outline, pins
 and obstructions and differ only in the threshold-voltage layers, so a swap
-between them keeps every routed wire. After the ECO stage has routed the
-block again, a threshold-voltage stage makes only such swaps, on a fresh
-extraction: one step faster (RVT to LVT, LVT to SLVT within the share) on
+between them keeps every routed wire. The ECO stage makes only such swaps,
+on its own extraction of the route: one step faster (RVT to LVT, LVT to SLVT within the share) on
 the logic of every failing setup path, then one step slower on the logic of
 every failing hold path where the cell keeps 20 ps of setup slack. Flops,
 clock gates and the capture cell of each path are left alone, and so are
@@ -500,3 +498,6 @@ the RVT half adder, XOR and XNOR, whose slow and fast libraries disagree on
 their arcs. After each pass, swaps on the worst paths are undone until
 neither worst slack lies below where the pass found it, and the stage stops
 with an error if any cell changed other than by its threshold voltage.
+An ECO that added buffers and routed the whole block again did not
+converge in useful time (``runs/eco_reroute.rst``), so every repair that
+adds or moves cells is made before the route.

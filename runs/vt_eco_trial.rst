@@ -1,7 +1,8 @@
 Threshold-voltage ECO on the converged route
 ============================================
 
-Trial of the threshold-voltage stage (``flow/vt_eco.tcl``) on the converged
+Trial of the threshold-voltage stage (then ``flow/vt_eco.tcl``, now the ECO
+stage, ``flow/eco.tcl``) on the converged
 route of the release candidate (commit 4185631, the route that
 ``eco_setup_trim.rst`` describes), before any repair of the ECO stage, with
 4 threads. The stage read its own extraction of that route. Seven runs
