@@ -318,3 +318,13 @@ clock tree. A dash means that the stage was not reached.
      - 0 markers (route unchanged)
      - \-
      - ``vt_eco_trial.rst``
+   * - ECO of commit 07bd097 on the release candidate's converged route (repairs, every cell free, whole block routed again), stopped in router pass 3
+     - 4
+     - ECO reroute, pass 3 of the router
+     - +0.3 (estimated before the reroute)
+     - 0.0
+     - -7.1
+     - \-
+     - 31,455 markers at 90% of pass 3
+     - \-
+     - ``eco_reroute.rst``

@@ -42,15 +42,17 @@ says, but none has been through a complete `make signoff`:
   incremental global route met congestion after the first round), so the
   global-route stage is back to the plain route and those repairs are kept
   on the branch `grt-repair`.
-* The ECO stage now runs the trim and the repairs on extracted wires, lets
-  every cell move while the placer legalizes, and routes the whole block
-  again. After it, a threshold-voltage stage swaps cells only between their
-  LVT, RVT and SLVT versions, which share every pin and obstruction and so
-  keep the routed wires. On the converged route above it took setup from
-  -235.7 ps to -24.1 ps with 1,087 swaps and left hold at -76.5 ps, which
-  clock skew sets (`runs/vt_eco_trial.rst`). The release candidate, pulled
-  to these changes, kept its converged route and ran the new ECO stage; its
-  reroute was in progress when this README was written.
+* An ECO stage that ran the trim and the repairs on extracted wires, let
+  every cell move while the placer legalized and routed the whole block
+  again did not converge: its router passes read 129,420, 47,941 and 41,216
+  markers, where the route stage of the same placement read 46,680, 7,557
+  and 5,423 and reached zero, and it was stopped in its fourth pass
+  (`runs/eco_reroute.rst`). It stays on the branch `eco-reroute`. The ECO
+  stage now swaps cells only between their LVT, RVT and SLVT versions,
+  which share every pin and obstruction and so keep the routed wires. On
+  the converged route above it took setup from -235.7 ps to -24.1 ps with
+  1,087 swaps and left hold at -76.5 ps, which clock skew sets
+  (`runs/vt_eco_trial.rst`).
 * The route stage runs the router to convergence. On the release run's
   global route it reached zero markers, and LVS and routing passed
   (`runs/route_convergence.rst`). The one deck item left, M4.S.2 at the
@@ -154,9 +156,8 @@ on a shared machine, with a largest resident size of 44.2 GB and up to
 12 GB more in swap (`runs/route_convergence.rst`); on the setup-family RTL
 it took nine passes and 2 h 44 min, with 48.8 GB resident and up to 21 GB
 in swap (`runs/eco_setup_trim.rst`). A machine with 48 GB therefore needs a
-swap file of about 40 GB for the route and ECO stages, and the ECO stage,
-which routes the whole block again after any change, costs as much as the
-route or more. The threshold-voltage stage after it needs no router.
+swap file of about 40 GB for the route stage. The ECO stage makes only
+threshold-voltage swaps and needs no router.
 The scripts under `scripts/` and
 `tests/` check what the sign-off command does not measure: drain latency,
 scan shift, idle power, utilization, the SLVT share and the four-state reset
@@ -169,7 +170,7 @@ make synth            # ORFS synthesis at the slow corner
 make check-gates      # one gate level, reset copies and free-clock synchronizers in the synthesized netlist
 make global-place     # floorplan, macros, pins, grid, taps, scan, global placement
 make place            # timing repair after global placement
-make gds              # clock tree, global and detailed route, ECO, threshold-voltage ECO, final stage, GDS
+make gds              # clock tree, global and detailed route, threshold-voltage ECO, final stage, GDS
 make views            # hand-off views: GDS, abstract LEF, Liberty and SPEF by corner, netlist, SDC by mode
 make check-views      # reads every view back, and damaged copies that must fail
 make own-checks       # gate structure, drain latency, four-state, random-start reset, scan shift, idle power, utilization, SLVT, views
