@@ -11,7 +11,10 @@ set block [ord::get_db_block]
 # Every gap in every row gets a filler, so that the wells and implants run
 # unbroken between the taps. Decap cells are left out, because added after
 # routing they can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage needs fillers of its own implant (DPL-0050 with
+# SLVT cells in the rows and no SLVT filler).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {
