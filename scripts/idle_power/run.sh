@@ -159,6 +159,15 @@ EOF
             return 1
         fi
         sed -i "s/^(DURATION [0-9]*)/(DURATION $duration)/" "$work/$window.saif"
+
+        # Yosys leaves the source file's path in the names of a few nets
+        # (u_commit.pick_tag$func$/.../asp_commit.v:284$...), and OpenSTA's
+        # SAIF reader stops on such a name (STA-0169), escaped or not. Their
+        # entries are left out and counted here; power.tcl still needs 90%
+        # of the pins annotated.
+        dropped=$(grep -cE '^ *\([^ ]*[/:][^ ]* \(T0 ' "$work/$window.saif")
+        sed -i -E '/^ *\([^ ]*[/:][^ ]* \(T0 /d' "$work/$window.saif"
+        echo "$window window: $dropped SAIF entries with a path in their name left out"
         toggles=$(awk '/^ *\(INSTANCE dut$/ { inside = 1 } inside && /^ *\(clk / { sub(/.*\(TC /, ""); sub(/\).*/, ""); print; exit }' \
             "$work/$window.saif")
         expected=$(awk -v start="$start" -v end="$end" 'BEGIN { printf "%d", 2 * (end - start) }')
