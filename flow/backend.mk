@@ -18,7 +18,7 @@ ROUTE_ENV = $(if $(wildcard $(ROUTE_MALLOC)),,$(error $(ROUTE_MALLOC) is missing
     LD_PRELOAD=$(ROUTE_MALLOC) /usr/bin/time -v -o $(BUILD)/logs/$(1).time
 $(eval $(call stage,5_2_route,5_1_grt.odb,route,,$(ROUTE_MALLOC),$$(call ROUTE_ENV,5_2_route)))
 # The ECO makes threshold-voltage swaps only, which keep every routed wire
-$(eval $(call stage,5_3_eco,5_2_route.odb,eco,scripts/clock_report.tcl))
+$(eval $(call stage,5_3_eco,5_2_route.odb,eco,scripts/clock_report.tcl flow/eco_extract.tcl))
 $(eval $(call stage,6_final,5_3_eco.odb,final,scripts/clock_report.tcl))
 
 # The final stage also writes the DEF, netlist and SPEF

@@ -22,10 +22,15 @@ set block [ord::get_db_block]
 # corners read the same SPEF, each on its own: read together, the fast
 # corner kept the estimate and hold read a few ps off. The placement
 # estimate is made first so that no net is left without parasitics.
+# The extraction runs in a session of its own (eco_extract.tcl), because
+# extract_parasitics drops the router's patch wires from the database that
+# this session writes.
+file delete -force $build_dir/reports/5_3_eco.spef
+exec openroad -exit -no_init $flow_dir/eco_extract.tcl >& $build_dir/logs/5_3_eco_extract.log
+if {![file exists $build_dir/reports/5_3_eco.spef]} {
+    error "the extraction wrote no SPEF, see logs/5_3_eco_extract.log"
+}
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/reports/5_3_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/reports/5_3_eco.spef
 }
