@@ -10,11 +10,10 @@ towards the east. Ingress enters on the west edge, the rasterizer output
 leaves on the east edge, AXI runs on the north edge, and APB, scan, clocks and
 resets are on the south edge.
 
-Every figure below is from the release run of the RTL freeze (commit
-c669460, run record "Release run of the RTL freeze from a clean checkout")
-unless its row says otherwise. That layout is not signed off. The macro,
-pin, grid and clock tables were printed from its final database by
-``scripts/floorplan_tables.tcl``, and they can be printed again from any
+Every figure below is from the release 1.0 run (commit 9d594a3, run record
+"Release 1.0") unless its row says otherwise. That layout is not signed off.
+The macro, pin, grid and clock tables were printed from its final database
+by ``scripts/floorplan_tables.tcl``, and they can be printed again from any
 later database with::
 
     FLOORPLAN_DB=build/pontoise_asp/6_final.odb openroad -exit -no_init scripts/floorplan_tables.tcl
@@ -25,8 +24,8 @@ Outline
 -------
 
 The outline was fixed at RTL freeze, by the method of the design plan
-(section Floorplan). In the release run the floorplan stage read
-15,748.6 um2 of synthesized cells, 1,576.2 um2 of scan growth (21,621 flops)
+(section Floorplan). In the release 1.0 run the floorplan stage read
+15,755.8 um2 of synthesized cells, 1,619.2 um2 of scan growth (22,211 flops)
 and 14,747.0 um2 of macros.
 
 ============================== =========================================
@@ -35,15 +34,16 @@ Item                           Value
 Die                            277.344 x 222.480 um (1.247:1)
 Core                           273.024 x 218.160 um at (2.160, 2.160)
 Core area                      59,562.9 um2
-Utilization, floorplan stage   53.8% (synthesized cells with scan growth,
+Utilization, floorplan stage   53.9% (synthesized cells with scan growth,
                                and macros)
-Utilization at the outline     54.38% (the utilization check, with taps)
-Utilization, final database    57.6% (every placed cell, from the
-                               sign-off placement figures)
+Utilization at the outline     54.46% (the utilization check, with taps)
+Utilization, final database    57.6% (the sign-off cell area,
+                               19,545.7 um2, and the macros)
 ============================== =========================================
 
 The last figure is higher because placement repair, the clock tree and
-7,953 hold buffers come on top of the synthesized netlist.
+the tree stage's hold repair (12,345 cells) come on top of the synthesized
+netlist.
 
 Macros
 ------
@@ -118,51 +118,40 @@ Power grid and bump sites
 Rails on M1 and M2 follow the rows. Straps on M5 and M6 run over cells and
 macros alike, narrow M7 straps join M6 to M8, and the M8 and M9 mesh carries
 power only. The M9 straps are the block's supply pins. The grid of the
-release run was:
+release 1.0 run:
 
-===== ========== ========== ========== =========== ===========
-Layer Direction  Width (um) Pitch (um) VDD straps  VSS straps
-===== ========== ========== ========== =========== ===========
-M1    horizontal 0.018      0.540      404         405
-M2    horizontal 0.018      0.540      404         405
-M5    vertical   0.120      5.400      51          51
-M6    horizontal 0.288      5.400      41          41
-M7    vertical   0.288      10.800     26          26
-M8    horizontal 1.600      10.800     20          21
-M9    vertical   1.600      10.800     25          26
-===== ========== ========== ========== =========== ===========
+===== ========== ========== ========== ================ =========== ===========
+Layer Direction  Width (um) Pitch (um) First, VDD / VSS VDD straps  VSS straps
+===== ========== ========== ========== ================ =========== ===========
+M1    horizontal 0.018      0.540      2.430 / 2.160    404         405
+M2    horizontal 0.018      0.540      2.430 / 2.160    404         405
+M5    vertical   0.120      5.400      2.652 / 2.460    51          51
+M6    horizontal 0.288      5.400      3.057 / 2.673    41          41
+M7    vertical   0.288      10.800     3.672 / 3.160    26          26
+M8    horizontal 1.800      10.000     9.160 / 4.160    22          22
+M9    vertical   1.800      10.000     15.000 / 10.000  27          27
+===== ========== ========== ========== ================ =========== ===========
 
-The pitch is between straps of one net. The shader engine feeds the grid at
-bump sites 50 um apart for each rail, VDD at x, y = 25 + 50i and VSS 25 um
-further in both directions, which puts 24 VDD and 20 VSS sites over the die.
-In the release run no site lay on a strap of its rail. The nearest strap
-edge was up to 7.64 um away for VDD and 4.56 um for VSS. The sign-off IR
-analysis therefore took each source at the centre of the nearest strap of
-its rail, and it left out the four VDD sites at x = 275 um. The VDD drop
-came to 3.48% on the east strip, against the specification's 3%
-(Pontoise-ASP integration notes, section Power and IR drop).
-
-The grid has changed since. M8 and M9 now carry 1.8 um straps every 10 um
-for each rail, with the M9 straps of VDD centred on x = 15 + 10i and those
-of VSS on x = 10 + 10i, so every site lies on a strap of its rail and the
-grid script stops if one does not. We ran the grid stage of the current
-flow (commit 1be7011) alone on the floorplan database of the release run,
-and the table script found all 24 VDD and 20 VSS sites on a strap. Nothing
-after the grid stage has been run with it, so its IR drop is not measured.
+The pitch is between straps of one net, and "First" is the centre of the
+first strap of each rail. The shader engine feeds the grid at bump sites 50
+um apart for each rail, VDD at x, y = 25 + 50i and VSS 25 um further in both
+directions, which puts 24 VDD and 20 VSS sites over the die. In the release
+1.0 run all 24 VDD and all 20 VSS sites lie on an M9 strap of their rail,
+and the grid script stops if one does not. The IR drop of this grid is in
+the Pontoise-ASP integration notes, section Power and IR drop.
 
 Clock tree
 ----------
 
-The clock tree described here is the one built in the release run. The
+The clock tree described here is the one built in the release 1.0 run. The
 design plan (section Clock tree) replaces it with a central trunk, a 4 x 4
 grid of taps and unit gates cloned per placement cluster, which has not
 been built yet.
 
-In the release run the tree builder grew one ``clk`` tree of BUFx12 and
-BUFx24 buffers from the pin on the south edge, with sink clustering, and
-balanced its levels across the 190 clock gates of the RTL. The gates
-hang on that tree as placed, with subtrees of 72 to several thousand
-registers. Three parts were built by the project's own tree stage:
+The tree builder grew one ``clk`` tree of BUFx12 and BUFx24 buffers from the
+pin on the south edge, with sink clustering, and balanced its levels across
+the 203 clock gates of the RTL. The gates hang on that tree as placed.
+Three parts were built by the project's own tree stage:
 
 * Port registers on the free-running clock hang on one branch per die edge,
   each with a BUFx16f root at the centroid of its registers, trimmed so that
@@ -173,26 +162,26 @@ registers. Three parts were built by the project's own tree stage:
 * Far sinks of a slow clock net are split off under a BUFx12 at their
   centroid.
 
-====== ========= ====== ===== ======= =========== ===================
-Clock  Registers Macros Gates Buffers Dummy loads Deepest buffer path
-====== ========= ====== ===== ======= =========== ===================
-clk    21,523    22     190   3,016   150         23
-pclk   98        0      0     11      4           3
-====== ========= ====== ===== ======= =========== ===================
+====== ========= ====== ===== ======= =========== =============
+Clock  Registers Macros Gates Buffers Dummy loads Buffer levels
+====== ========= ====== ===== ======= =========== =============
+clk    22,113    22     203   3,131   184         17
+pclk   98        0      0     13      1           3
+====== ========= ====== ===== ======= =========== =============
 
-The ``clk`` buffers are 2,840 from the tree builder, 108 delay buffers it
-added to balance latency, 38 far-sink buffers, 22 SRAM taps, four branch
-roots with one trim buffer, and three buffers that design repair put on
-clock wires. The ``pclk`` tree has nine builder buffers and two far-sink
-buffers.
+The ``clk`` buffers are 2,891 from the tree builder, 91 delay buffers it
+added to balance latency, 64 far-sink buffers, 22 SRAM taps, nine branch
+roots and trim buffers, two buffers that design repair put on clock wires,
+and 52 of no origin that the table script knows. The ``pclk`` tree has 11
+builder buffers and two far-sink buffers.
 
 ============ ================ ========= =========
 Branch root  Location         Buffers   Registers
 ============ ================ ========= =========
-north        (138.1, 201.4)   75        651
-west         (3.8, 108.8)     43        543
-east         (268.2, 123.1)   27        175
-south        (107.8, 219.5)   5         8
+north        (142.8, 209.2)   96        598
+west         (6.2, 110.7)     61        544
+east         (266.7, 118.0)   36        175
+south        (108.4, 220.1)   11        14
 ============ ================ ========= =========
 
 The timing of this tree, from the sign-off run on extracted parasitics:
@@ -244,19 +233,22 @@ S15  3    4 (2 to the macro, 2 after)   4                            520
 =================================== ============================================ ===============================
 Figure                              Value                                        Run
 =================================== ============================================ ===============================
-Register stages, final netlist      4 on every bank (limit 5)                    release run of the RTL freeze
-Cycles per read, RTL simulation     4 on every read of every bank (limit 5)      release run of the RTL freeze
+Register stages, final netlist      4 on every bank (limit 5)                    release 1.0 run
+Cycles per read, RTL simulation     4 on every read of every bank (limit 5)      release 1.0 run
 Cycles per read, final netlist      **not measured on the final netlist yet**;   \-
                                     the figure that exists is 4 cycles in the
-                                    RTL simulation of the release run
+                                    RTL simulation of the release 1.0 run
 =================================== ============================================ ===============================
 
 The stage count on the final netlist shows that no stage was added or
 removed, and the cycles then hold as long as every stage meets its clock.
 The slack of the drain paths was not reported on its own. The setup check
-of the release run failed by up to 205.3 ps at SS, on the paths that its run
-record names. The SRAM stage rests on the macros' typical-only view, so its
-timing budget is an estimate.
+of the release 1.0 run failed by up to 30.3 ps at SS on six endpoints. The
+five that its setup report lists are AXI read-data input registers
+(``u_axi.rdata_q``), which are not on the drain path; the sixth is not
+named there. The SRAM stage
+rests on the macros' typical-only view, so its timing budget is an
+estimate.
 
 Idle power
 ----------
@@ -268,10 +260,18 @@ on the final netlist with its extracted parasitics.
 ======== ============================================== =====================================
 Corner   Idle ratio (limit 15%)                         Run
 ======== ============================================== =====================================
-TT       9.70% (5.89 of 60.76 mW)                       release run of the RTL freeze
-SS       **not measured on the final netlist yet**;     \-
-         the figure that exists is 9.70% at TT
+SS       15.38% (8.03 of 52.22 mW), **over the limit**  release 1.0 run, idle power check
+                                                        run again after its SAIF fix
+TT       13.26% (8.29 of 62.47 mW)                      same run
 ======== ============================================== =====================================
+
+In the release 1.0 run the idle power check first stopped on two SAIF
+entries whose net names carry the source file's path, which OpenSTA's SAIF
+reader cannot read. The check now leaves such entries out and counts them,
+and it was run again on the same final database. The clock network is
+4.84 of the 8.03 mW of idle standard-cell power at SS. The idle ratio was
+9.70% at TT in the release run of the RTL freeze; the cause of the rise
+has not been analysed.
 
 The macros are left out of the ratio, so it does not rest on their power
 estimates.

@@ -9,9 +9,8 @@ on. The ports and their behaviour are specified in the Pontoise-ASP
 interface, and the floorplan, macro and pin placement in the Pontoise-ASP
 floorplan note.
 
-Figures come from the release run of the RTL freeze (commit c669460, run
-record "Release run of the RTL freeze from a clean checkout") unless a row
-says otherwise. That run is not signed off. Power and IR figures rest on
+Figures come from the release 1.0 run (commit 9d594a3, run record
+"Release 1.0") unless a row says otherwise. That run is not signed off. Power and IR figures rest on
 estimates of the SRAM macros' power, and timing through the macros on their
 typical-only view, so they are estimates.
 
@@ -31,14 +30,14 @@ four-phase handshake inside the block. The block is timed with 30 ps of setup
 and 8 ps of hold uncertainty on both clocks.
 
 The port budgets below count from the mean arrival of the clock at the
-block's registers, not from the clock pin. In the release run that arrival
-was:
+block's registers, not from the clock pin. In the release 1.0 run that
+arrival, from the sign-off clock check, was:
 
 ======== ========= ========= =========
 Clock    SS        TT        FF
 ======== ========= ========= =========
-``clk``  552.4 ps  424.7 ps  351.8 ps
-``pclk`` 132.6 ps  105.4 ps  90.1 ps
+``clk``  486.0 ps  377.5 ps  315.1 ps
+``pclk``  128.1 ps  97.4 ps   79.7 ps
 ======== ========= ========= =========
 
 The parent must therefore either deliver ``clk`` to the pin about that much
@@ -110,11 +109,13 @@ In ``shift`` every scan budget is 5 ns. ``scan_en`` and ``scan_mode`` are
 held at 0 in ``func``. The resets are bounded to one core period from the
 pin and carry no hold check.
 
-The port registers sit within 50 ps of the mean arrival of their clock
-(48.2 ps for ``clk`` and 43.6 ps for ``pclk`` at SS in the release run). In
-that run some port paths still missed their budget. ``axi_wready`` into the
-W data registers missed at SS and by 1.6 ps at TT, and ``scan_out[6]``
-missed by 3.6 ps at SS. Fifteen APB inputs also reach logic without an input
+The specification keeps the port registers within 50 ps of the mean
+arrival of their clock. In the release 1.0 run ``pclk`` held that (16.8 ps
+at SS), but 86 of the 1,357 ``clk`` port registers did not, up to 101.1 ps at
+SS (``u_axi.entry[5].data[79]``), so the parent must not yet rely on the full
+budgets at the AXI edge. In that run six AXI read-data inputs missed setup
+by up to 30.3 ps at SS, and five ports (``ras_free_ready``, ``ras_req_ready``,
+``scan_in[15]``, ``scan_out[12]`` and one more) reach logic without a
 buffer.
 
 Power and IR drop
@@ -132,9 +133,9 @@ block's M9 straps.
 ================================ ============================== =====================================
 Power at TT, one instance        Value                          Run
 ================================ ============================== =====================================
-Sustained window of the workload 121.5 mW, 60.7 mW of it macros idle power check, release run
-Whole workload, average          86.7 mW, 53.9 mW of it macros  sign-off power check, release run
-Idle window                      8.73 mW, 2.84 mW of it macro   idle power check, release run
+Sustained window of the workload 123.2 mW, 60.7 mW of it macros idle power check, release 1.0 run
+Whole workload, average          90.0 mW                        sign-off power check, release 1.0
+Idle window                      11.1 mW, 2.84 mW of it macro   idle power check, release 1.0 run
                                  leakage
 ================================ ============================== =====================================
 
@@ -148,16 +149,14 @@ it. The block's own drop is measured from ideal sources at the bump sites:
 ====== ================= ======================= =================== ===================================
 Rail   Drop              Share of the 3% limit   Worst point (um)    Run
 ====== ================= ======================= =================== ===================================
-VDD    3.48%, 24.3 mV    116%                    (258.4, 185.0)      release run of the RTL freeze
-VSS    2.86%, 20.0 mV    95%                     (258.4, 27.5)       release run of the RTL freeze
+VDD    2.23%, 15.6 mV    74%                     (172.8, 176.9)      release 1.0 run
+VSS    2.24%, 15.7 mV    75%                     (238.4, 82.6)       release 1.0 run
 ====== ================= ======================= =================== ===================================
 
-On the release grid the block alone uses more than the whole VDD limit, and
-on VSS it leaves the shader engine 0.14 points. That grid had no strap
-under the bump sites, and the VDD column at x = 275 um was not fed. The grid
-has since been changed so that every site lands on an M9 strap of its rail
-(Pontoise-ASP floorplan note, section Power grid and bump sites), but its
-drop has not been measured.
+With every bump site on an M9 strap of its rail (Pontoise-ASP floorplan
+note, section Power grid and bump sites), the block uses about three
+quarters of the limit on each rail and leaves the shader engine 0.77 points
+on VDD and 0.76 on VSS.
 
 Scan
 ----
@@ -168,9 +167,9 @@ Each instance has 16 full-scan chains, from ``scan_in[i]`` to
 ======== ======== ==================== =====================================
 Chains   Clock    Flops per chain      Run
 ======== ======== ==================== =====================================
-0 to 14  ``clk``  1,435 (1,434 on 3    release run of the RTL freeze
-                  and 11)
-15       ``pclk`` 98                   release run of the RTL freeze
+0 to 14  ``clk``  1,474 (1,475 on 2,   release 1.0 run
+                  7 and 12)
+15       ``pclk`` 98                   release 1.0 run
 ======== ======== ==================== =====================================
 
 In shift mode ``scan_mode`` is 1, which bypasses the reset synchronizers,
@@ -179,17 +178,18 @@ In shift mode ``scan_mode`` is 1, which bypasses the reset synchronizers,
 scan flop passes its inverted output to the next, so ``scan_out[i]`` shows
 the bit that entered ``scan_in[i]`` as many cycles earlier as the chain has
 flops, inverted when that number is odd. The scan shift check passed all 16
-chains on the final netlist of the release run. In the same run
-``scan_en`` missed hold in shift mode by 117.5 ps at 56 flops. The hold
-buffers that the ECO stage now puts behind ``scan_en`` have not been through
-a complete run.
+chains on the final netlist of the release 1.0 run. In the same run the
+shift-mode hold report names no ``scan_en`` path among its worst paths; its
+worst are the same register-to-register paths as in ``func`` (-76.5 ps at
+FF). Not every failing shift path was read.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into
 ``build/pontoise_asp/views/``. It depends on the GDS, so it runs the whole
-flow first where needed. The release run did not build the views.
+flow first where needed. The release 1.0 run built them and read each back
+with ``make check-views``.
 
 ====================== ============================== ====================================
 View                   File                           Built by ``make views``
@@ -197,11 +197,11 @@ View                   File                           Built by ``make views``
 GDS                    ``pontoise_asp.gds``           yes, a copy of the final GDS
 Abstract LEF           ``pontoise_asp.lef``           yes
 Liberty, SS            ``pontoise_asp_slow.lib``      yes
-Liberty, TT            \-                             no, planned
+Liberty, TT            ``pontoise_asp_typical.lib``   yes
 Liberty, FF            ``pontoise_asp_fast.lib``      yes
 Netlist                ``pontoise_asp.v``             yes, the final netlist
-SPEF                   ``pontoise_asp.spef``          yes, one file for every corner
-SPEF per corner        \-                             no, planned
+SPEF per corner        ``pontoise_asp_slow.spef``,    yes, three copies of the one
+                       ``_typical``, ``_fast``        extraction
 SDC, ``func``          ``pontoise_asp_func.sdc``      yes
 SDC, ``shift``         ``pontoise_asp_shift.sdc``     yes
 ====================== ============================== ====================================
@@ -227,7 +227,7 @@ them. For the parent this means:
   instance only outside its core resets, or reset all four at power-up.
 * IR drop. Each instance sits under its own shader engine's bump sites and
   takes its own share of that engine's 3%. In the sustained window the four
-  draw about 486 mW at TT, and about 35 mW when idle (estimates, from the
+  draw about 493 mW at TT, and about 44 mW when idle (estimates, from the
   figures above).
 * Scan. The four instances bring 64 chains. ``scan_en`` and ``scan_mode``
   can be shared. A parent that joins chains across instances must join

@@ -328,3 +328,13 @@ clock tree. A dash means that the stage was not reached.
      - 31,455 markers at 90% of pass 3
      - \-
      - ``eco_reroute.rst``
+   * - release 1.0 (flow of commit 9d594a3), from a clean clone beside the lock
+     - 4
+     - sign-off
+     - -30.3
+     - -0.05
+     - -76.5
+     - 0
+     - 7 of 9 drc items fail; routing markers after the ECO lost the patch wires
+     - 19,546 (cells)
+     - ``release_1_0.rst``
