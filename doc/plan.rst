@@ -88,43 +88,50 @@ uses steps of 12 and 13 bits.
 Size as built
 -------------
 
-We counted the cells of the release run of the RTL freeze by unit, on its
-synthesized and its final netlist, with ``scripts/unit_cells.tcl``. A cell
-whose name carries an instance path goes to that unit, and clock gates stay
-in their unit. The clock tree is every buffer and inverter reached from
-``clk`` or ``pclk`` through buffers, inverters and gates. The flow names the
-rest of its cells: ``hold*`` for hold buffers, ``place*``, ``load_slew*``,
-``wire*``, ``rebuffer*``, ``clone*``, ``split*`` and ``max_cap*`` for repair,
-and the block name for tie cells. The cells that synthesis leaves unnamed
-(88,107 in the final netlist) go to the unit whose cells they feed, nearest
-first. Those that feed only output ports (184 in the final netlist) go to
-the unit that drives them. Macros are included.
+We counted the cells of release 1.0 by unit with ``scripts/unit_cells.tcl``:
+the synthesized netlist of the release run, and the final netlist of the
+rerun of its ECO stage at commit d0b4ccf, which starts from the same route
+and makes the same 1,087 threshold-voltage swaps (the release run's own
+final netlist was overwritten by that rerun). A cell whose name carries an
+instance path goes to that unit, and clock gates stay in their unit. The
+clock tree is every buffer and inverter reached from ``clk`` or ``pclk``
+through buffers, inverters and gates. The flow names the rest of its cells:
+``hold*`` for hold buffers, ``place*``, ``load_slew*``, ``wire*``,
+``rebuffer*``, ``clone*``, ``split*`` and ``max_cap*`` for repair, and the
+block name for tie cells. The cells that synthesis leaves unnamed (95,117 in
+the synthesized netlist, 801 of them feeding only output ports) go to the
+unit whose cells they feed, nearest first, or to the unit that drives them.
+The table gives standard cells; the 22 macros are counted apart (16 in
+``u_stage``, 2 in ``u_commit``, 4 in ``u_refetch``).
 
 ======================= ============ ============
 Group                   Synthesized  Final
 ======================= ============ ============
-``u_ingress``           3,039        2,860
-``lane[0..7].u_lane``   33,673       31,139
-``u_stage``             21,611       18,401
-``u_commit``            20,118       18,117
-``u_axi``               8,968        8,274
-``u_refetch``           33,244       30,077
-``u_apb``               1,229        1,011
-``u_reset_ctrl``        37           37
+``u_ingress``           2,511        2,356
+``lane[0..7].u_lane``   33,786       31,294
+``u_stage``             21,286       18,106
+``u_commit``            19,416       17,226
+``u_axi``               9,275        8,337
+``u_refetch``           29,942       26,647
+``u_apb``               1,220        1,008
+``u_reset_ctrl``        65           65
 Reset synchronizers     9            9
-Clock tree              \-           3,181
-Repair cells            \-           9,359
-Hold buffers            \-           7,953
+Clock tree              \-           3,329
+Repair cells            \-           8,341
+Hold buffers            \-           12,345
 Tie cells               \-           18
-Total                   121,928      130,436
+Other flow cells        \-           1,808
+Total                   117,510      130,889
 ======================= ============ ============
 
-The synthesized total is that of the synthesis report. It holds 12,029
-synthesis buffers, which the floorplan stage removes, so most units are
-smaller in the final netlist. Each pack lane holds 4,140 to 4,237 cells after
-synthesis and 3,828 to 3,930 in the final netlist. The synthesized count is
-2.5 times the estimate of 48,000 cells, and the pack lanes and the refetch
-path alone hold more than the estimate.
+The synthesized total is that of the synthesis report. It holds synthesis
+buffers, which the floorplan stage removes (12,429 in the release run), so
+most units are smaller in the final netlist. Each pack lane holds 4,176 to
+4,276 cells after synthesis and 3,864 to 3,950 in the final netlist. The
+synthesized count is 2.4 times the estimate of 48,000 cells, and the pack
+lanes and the refetch path alone hold more than the estimate. The
+specification's limit is 144,000 cells; the sign-off size check counts
+105,060 with buffers and ties aside.
 
 Staging store
 -------------
