@@ -88,10 +88,8 @@ lane pick are caught by the tests described in `doc/verification.rst`, two
 of them only by the extra bench, which does not count at a release.
 
 Every open item stands in `signoff/pending` with its figure or reason;
-there is no 'tool:' row. CI passed on a fresh clone of commit 951b521 in
-16 minutes, niced beside the release run's sign-off on the same machine;
-the two later commits of the release change only the final stage and the
-idle power script, which CI does not reach. It places without the
+there is no 'tool:' row. CI passed on a fresh clone of the tag `v1.0` in
+17 minutes (1,041 s), niced beside a flow run on the same machine. It places without the
 timing-driven passes, which the release build keeps.
 
 ## Layout of the repository
