@@ -164,6 +164,8 @@ bench 15 of 15, coverage, mutants, the quick placement and its early
 checks, check-gates with its bad cases). Commits 9d594a3 and bcb0d1a after
 it change the final stage and the idle power script, which CI does not
 reach.
+After the tag, ``bash .ci/run`` passed on a fresh clone of ``v1.0`` with an
+empty home in 1,041 s.
 
 Not done in this run
 --------------------
