@@ -338,3 +338,13 @@ clock tree. A dash means that the stage was not reached.
      - 7 of 9 drc items fail; routing markers after the ECO lost the patch wires
      - 19,546 (cells)
      - ``release_1_0.rst``
+   * - ECO, final stage and sign-off again at commit d0b4ccf (ECO extraction in its own session), on the release clone's kept route
+     - 4
+     - sign-off
+     - -30.3
+     - -0.05
+     - -76.5
+     - 0
+     - every drc, lvs and routing item passes
+     - 19,546 (cells)
+     - ``eco_patch_fix.rst``

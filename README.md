@@ -36,11 +36,15 @@ as its record says, and every stage reran where its inputs changed.
   pins exceed the slew limit at SS. The ECO stage swaps threshold voltages
   only, because an ECO that added cells and routed the block again did not
   converge (`runs/eco_reroute.rst`), so these need repair before the route.
-* Open: routing, drc and lvs fail on Min_Area and corner-spacing markers
-  and 25 M2 wires missing from the GDS. The route itself had no markers;
-  the ECO stage wrote its database after extracting parasitics, which drops
-  the router's patch wires. Commit d0b4ccf, after the release, extracts in
-  a session of its own; it has not been through a complete run.
+* Open in release 1.0, closed since: routing, drc and lvs failed on
+  Min_Area and corner-spacing markers and 25 M2 wires missing from the GDS.
+  The route itself had no markers; the ECO stage wrote its database after
+  extracting parasitics, which drops the router's patch wires. Commit
+  d0b4ccf, after the release, extracts in a session of its own. With it the
+  ECO, final stage and sign-off ran again on the release clone's kept
+  route, and every routing, drc and lvs item passed (`runs/eco_patch_fix.rst`;
+  not a release run). Those rows and the ir row are removed from
+  `signoff/pending`.
 * Failed and not diagnosed: the rtl check finds 40 outputs and 2,690
   registers' next states that differ from the RTL, behind 1,483 RTL
   registers with no partner in the netlist, while the equivalence with the
