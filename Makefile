@@ -41,7 +41,7 @@ SYNTH_WORK := $(abspath $(BUILD))/orfs
 SYNTH_RESULT := $(SYNTH_WORK)/results/asap7/$(DESIGN)/base
 
 $(BUILD)/1_synth.sig: FORCE
-	$(call signature,$@,$(RTL) flow/config.mk,$(SYNTH_DONT_USE) $(TOOLS))
+	$(call signature,$@,$(RTL) flow/config.mk flow/synth_registers.tcl,$(SYNTH_DONT_USE) $(TOOLS))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig
 	rm -rf $(SYNTH_WORK)

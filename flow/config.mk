@@ -26,5 +26,10 @@ export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_22012
 # Mapping. The stock adder map (FAx1, HAxp5) gives slow carry chains at 1 GHz,
 # so adders are left to ABC, and Yosys's own ABC pass is skipped.
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
+
+# Registers. State machines keep their RTL encoding and every register its
+# own flop, so that the netlist can be compared with the RTL register by
+# register.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_registers.tcl

@@ -348,3 +348,13 @@ clock tree. A dash means that the stage was not reached.
      - every drc, lvs and routing item passes
      - 19,546 (cells)
      - ``eco_patch_fix.rst``
+   * - synthesis with every register kept apart and state machines in their RTL encoding, checked against the RTL unplaced
+     - 4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30,181
+     - ``rtl_check_names.rst``

@@ -45,10 +45,13 @@ as its record says, and every stage reran where its inputs changed.
   route, and every routing, drc and lvs item passed (`runs/eco_patch_fix.rst`;
   not a release run). Those rows and the ir row are removed from
   `signoff/pending`.
-* Failed and not diagnosed: the rtl check finds 40 outputs and 2,690
-  registers' next states that differ from the RTL, behind 1,483 RTL
-  registers with no partner in the netlist, while the equivalence with the
-  synthesized netlist and the gate-level simulation pass.
+* Failed: the rtl check finds 40 outputs and 2,690 registers' next states
+  that differ from the RTL, while the equivalence with the synthesized
+  netlist and the gate-level simulation pass. The synthesized netlist alone
+  fails the same way: synthesis merged registers with equal next states and
+  recoded three state machines. Synthesis now keeps every register apart,
+  and its netlist passes the check (run record "Registers kept one to one
+  with the RTL in synthesis"). The layout has not been rebuilt from it.
 * Own checks: the idle ratio is **15.38% at SS** against 15% (13.26% at TT),
   over the limit; drain latency, scan shift, four-state, random-start reset,
   utilization, SLVT share and the hand-off views pass.
