@@ -656,13 +656,9 @@ source $flow_dir/scan_restitch.tcl
 
 # Design rules on the new chains
 # The restitch takes out the placement's buffers on scan nets, so the new
-# chain ends run unbuffered: QN nets of 80 fF that also feed a far SI pin,
-# and scan_out wires from the north end of each strip to the south edge.
-# They are repaired here, ahead of legalization, so that global route starts
-# from a design without slew or capacitance violations.
-estimate_parasitics -placement
-repair_design
-
+# chain ends run unbuffered. The repair stage that follows repairs them in a
+# session of its own: repair_design here, after the gate clones, stopped on a
+# signal 11 in dbModITerm::getParent.
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose
 global_connect

@@ -3,26 +3,17 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/scripts/clock_report.tcl
 set ::clock_tree_built 1
-load_stage 4_cts
+load_stage 4_2_repair
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
-# Layers
-# Clocks stay on M4 to M7. The lower layers lose more of their capacity
-# because the cell pins, the M1 and M2 rails and the macro pins on M4 all
-# crowd them, and the crossbar's long runs belong on M5 to M7.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.30
-set_global_routing_layer_adjustment M5-M7 0.20
+source $flow_dir/grt_layers.tcl
 
-# Nothing is repaired in this stage. Slew repair before the route left 573
-# overflows after 50 extra passes, where the tree's database routes clean,
-# and a second global route after any repair sat in FastRoute's maze stage
-# (over 50 minutes incremental, and a full one was stopped after 7). Hold
-# and design rules are repaired in the ECO stage on extracted parasitics.
+# Nothing is repaired in this stage. The repair stage before it repairs on
+# a trial global route of its own, and this route starts afresh from the
+# repaired placement, because an incremental route after the repairs sat in
+# congestion passes for over 20 minutes (GRT-0273 on clock nets).
 
 # Global route
 # Congestion is allowed here only so that the map is written, and the stage

@@ -76,6 +76,16 @@ foreach edge {west east north south} {
     if {$edge in {west east}} {
         set ordered [lreverse $ordered]
     }
+
+    # Clock ports in the middle of the edge
+    # From the corner of the south edge the clock took 149 ps at the slow
+    # corner to reach the root buffer in the middle of the core.
+    if {$edge eq "south"} {
+        set clocks [lsearch -all -inline -index 2 -regexp $ordered {^p?clk$}]
+        set others [lsearch -all -inline -index 2 -not -regexp $ordered {^p?clk$}]
+        set middle [expr {[llength $others] / 2}]
+        set ordered [concat [lrange $others 0 $middle-1] $clocks [lrange $others $middle end]]
+    }
     set index 0
     foreach pin $ordered {
         set name [lindex $pin 2]

@@ -30,6 +30,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_setup -setup_margin 0
 detailed_placement
+
+source $flow_dir/gate_clones.tcl
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -102,13 +102,15 @@ proc require_clean_setup {stage} {
 }
 
 # Design rules
-# scan_mode is constant in both modes and the resizer passes over nets under
-# case analysis, so it is freed while the rules are repaired. The slew margin
-# covers the routed wires, which read slower than the estimate.
+# scan_mode and scan_en are constant in the functional mode and the resizer
+# passes over nets under case analysis, so they are freed while the rules are
+# repaired. The sign-off reads the slew of the scan enable tree in both
+# modes. The slew margin covers the routed wires, which read slower than the
+# estimate.
 proc repair_electrical {slew_margin} {
-    unset_case_analysis [get_ports scan_mode]
+    unset_case_analysis [get_ports {scan_mode scan_en}]
     repair_design -slew_margin $slew_margin -cap_margin 10
-    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
 # Setup repair with SLVT

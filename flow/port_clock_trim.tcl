@@ -1,0 +1,230 @@
+# Port-register clock trim on global-route wires
+#
+# The specification holds every register on a port path within 50 ps of the
+# mean clock arrival of its clock's registers, at every corner. The tree stage
+# trims each edge branch as a whole on estimated wires. On global-route wires
+# the branches spread out inside: on the setup-family RTL, north leaves read
+# from -46.9 to +61.1 ps at the slow corner, the leaves that the slew split
+# hung below their own BUFx12 were the latest, and the one scan-chain tail
+# register on a gated leaf read +97.8 ps. A level of the tree there costs 60
+# to 130 ps, so moving a whole leaf up a level overshoots.
+#
+# This trim works leaf by leaf on the parasitics that are loaded, and only
+# inside the leaf's own gated or free subtree:
+# - a late port register moves alone onto the input net of its leaf buffer,
+#   or of one of the two buffers above it, where the measured arrival of that
+#   net's driver lands it within the trim limit at both corners; a net takes
+#   at most eight moved registers;
+# - the buffer of a leaf whose late registers cannot move goes up one size;
+# - an early leaf gets one delay buffer in front of its leaf buffer.
+# Sizing and the delay buffers come first and the register moves last.
+# Returns the names of the nets whose pins moved, which must be routed again; new and
+# resized cells are found by the caller, which also legalizes them.
+
+set port_trim_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set port_trim_delay_cell BUFx4f_ASAP7_75t_L
+set port_trim_count 0
+
+# Port registers of one clock as {pin name: {slow offset, fast offset, iterm}},
+# offsets in ps from the mean arrival of all of that clock's registers
+proc port_clock_offsets {clock_name} {
+    set clock [get_clocks $clock_name]
+    sta::worst_slack_cmd max
+    set members {}
+    set arrivals {slow {} fast {}}
+    foreach pin [register_clock_pins $clock] {
+        set name [get_full_name $pin]
+        dict set members $name 1
+        foreach corner {slow fast} {
+            set time [clock_arrival $pin $corner]
+            if {$time ne ""} {
+                dict lappend arrivals $corner $time
+            }
+        }
+    }
+    set means {}
+    foreach corner {slow fast} {
+        dict set means $corner [mean [dict get $arrivals $corner]]
+    }
+    set offsets {}
+    dict for {name entry} [port_register_pins] {
+        if {![dict exists $members $name]} {
+            continue
+        }
+        set pin [lindex $entry 1]
+        set slow [clock_arrival $pin slow]
+        set fast [clock_arrival $pin fast]
+        if {$slow eq "" || $fast eq ""} {
+            error "port register $name has no propagated clock"
+        }
+        dict set offsets $name [list [expr {$slow - [dict get $means slow]}] \
+            [expr {$fast - [dict get $means fast]}] [sta::sta_to_db_pin $pin]]
+    }
+    return $offsets
+}
+
+proc port_offset_worst {offsets} {
+    set worst 0.0
+    dict for {name entry} $offsets {
+        lassign $entry slow fast
+        set worst [expr {max($worst, abs($slow), abs($fast))}]
+    }
+    return $worst
+}
+
+# Arrival difference between two pins, per corner
+proc arrival_gain {from_iterm to_iterm} {
+    set gain {}
+    foreach corner {slow fast} {
+        set early [clock_arrival [sta_pin $from_iterm] $corner]
+        set late [clock_arrival [sta_pin $to_iterm] $corner]
+        if {$early eq "" || $late eq ""} {
+            return {}
+        }
+        lappend gain [expr {$late - $early}]
+    }
+    return $gain
+}
+
+proc trim_port_clocks {clock_name limit report} {
+    global port_trim_sizes port_trim_delay_cell
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set offsets [port_clock_offsets $clock_name]
+    set file [open $report w]
+    puts $file [format "Port registers of %s: %d, worst offset %.1f ps, trim limit %.1f ps" \
+        $clock_name [dict size $offsets] [port_offset_worst $offsets] $limit]
+
+    # Leaves with a port register beyond the limit
+    set leaves {}
+    dict for {name entry} $offsets {
+        lassign $entry slow fast iterm
+        if {abs($slow) > $limit || abs($fast) > $limit} {
+            dict lappend leaves [[$iterm getNet] getName] $name
+        }
+    }
+
+    set moves {}
+    set added {}
+    set move_cap 8
+    set resized 0
+    set delayed 0
+    set left {}
+    dict for {net_name names} $leaves {
+        set net [$block findNet $net_name]
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        set input [$driver findITerm A]
+        set late [lmap name $names {expr {max([lindex [dict get $offsets $name] 0], [lindex [dict get $offsets $name] 1]) > $limit ? $name : [continue]}}]
+        set early [lmap name $names {expr {min([lindex [dict get $offsets $name] 0], [lindex [dict get $offsets $name] 1]) < -$limit ? $name : [continue]}}]
+        if {![string match BUF* $master] || $input eq "NULL"} {
+            lappend left "$net_name: driven by $master, not a buffer"
+            continue
+        }
+        if {[llength $late] && [llength $early]} {
+            lappend left "$net_name: registers beyond the limit on both sides"
+            continue
+        }
+        if {[llength $late]} {
+            # The register may move up to three levels, onto the input net
+            # of its leaf buffer or of the buffers above it, which is the
+            # same clock behind the same gate. The level whose driver
+            # arrives nearest the mean is taken, if that is within the limit
+            # at both corners. Each net takes at most a few moved registers,
+            # so that the others on it keep their arrival.
+            set levels {}
+            set buffer $driver
+            for {set level 1} {$level <= 3} {incr level} {
+                set above [[$buffer findITerm A] getNet]
+                set source [$above getFirstOutput]
+                if {$source eq "NULL"} {
+                    break
+                }
+                lappend levels [list $above $source]
+                set buffer [$source getInst]
+                if {![string match BUF* [[$buffer getMaster] getName]]} {
+                    break
+                }
+            }
+            set stay {}
+            foreach name $late {
+                lassign [dict get $offsets $name] slow fast iterm
+                set best {}
+                foreach entry $levels {
+                    lassign $entry above source
+                    if {[dict exists $added [$above getName]] && [dict get $added [$above getName]] >= $move_cap} {
+                        continue
+                    }
+                    set gain [arrival_gain $source $iterm]
+                    if {![llength $gain]} {
+                        continue
+                    }
+                    set new_slow [expr {$slow - [lindex $gain 0]}]
+                    set new_fast [expr {$fast - [lindex $gain 1]}]
+                    set worst [expr {max(abs($new_slow), abs($new_fast))}]
+                    if {$worst <= $limit && (![llength $best] || $worst < [lindex $best 0])} {
+                        set best [list $worst $above $new_slow $new_fast]
+                    }
+                }
+                if {[llength $best]} {
+                    lassign $best worst above new_slow new_fast
+                    lappend moves [list $iterm $net $above $slow $fast $new_slow $new_fast]
+                    dict incr added [$above getName]
+                } else {
+                    lappend stay $name
+                }
+            }
+            if {[llength $stay]} {
+                set index [lsearch -exact $port_trim_sizes $master]
+                if {$index < 0 || $index == [llength $port_trim_sizes] - 1} {
+                    lappend left "$net_name: $master has no larger size here, [llength $stay] late registers stay"
+                    continue
+                }
+                set bigger [lindex $port_trim_sizes [expr {$index + 1}]]
+                replace_cell [$driver getName] [lindex [get_lib_cells */$bigger] 0]
+                puts $file [format "%-45s %s to %s for %d late registers" $net_name $master $bigger [llength $stay]]
+                incr resized
+            }
+        } else {
+            # Made with the timer's own edit commands: insert_buffer
+            # legalizes at once, which on a routed database without a
+            # placer session stops in the placer (signal 8). The ECO's
+            # legalization places it with the other new cells.
+            set name port_clock_delay_[incr ::port_trim_count]
+            set above [$input getNet]
+            make_instance $name [lindex [get_lib_cells */$port_trim_delay_cell] 0]
+            odb::dbNet_create $block ${name}_net
+            disconnect_pin [$above getName] [sta_pin $input]
+            connect_pin [$above getName] $name/A
+            connect_pin ${name}_net $name/Y
+            connect_pin ${name}_net [sta_pin $input]
+            set buffer [$block findInst $name]
+            $buffer setLocation {*}[$driver getLocation]
+            $buffer setPlacementStatus PLACED
+            [$block findNet ${name}_net] setSigType CLOCK
+            puts $file [format "%-45s %s in front of %s for %d early registers" $net_name \
+                $port_trim_delay_cell [$driver getName] [llength $early]]
+            incr delayed
+        }
+    }
+
+    # Register moves last
+    set changed {}
+    foreach move $moves {
+        lassign $move iterm old_net new_net slow fast new_slow new_fast
+        set pin [sta_pin $iterm]
+        disconnect_pin [$old_net getName] $pin
+        connect_pin [$new_net getName] $pin
+        dict set changed [$old_net getName] $old_net
+        dict set changed [$new_net getName] $new_net
+        puts $file [format "%-45s moved from %s to %s: %+.1f/%+.1f ps, estimated %+.1f/%+.1f (slow/fast)" \
+            [[$iterm getInst] getName] [$old_net getName] [$new_net getName] $slow $fast $new_slow $new_fast]
+    }
+    foreach entry $left {
+        puts $file "Not trimmed: $entry"
+    }
+    puts $file "Leaves beyond the limit: [dict size $leaves]; registers moved: [llength $moves], leaf buffers sized up: $resized, delay buffers: $delayed"
+    close $file
+    puts "Port clock trim: [dict size $leaves] leaves beyond $limit ps, [llength $moves] registers moved, $resized leaf buffers sized up, $delayed delay buffers"
+    return [dict keys $changed]
+}
