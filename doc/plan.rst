@@ -298,6 +298,18 @@ The tree is built from the data flow, in three parts, with a target of about
   tree builder, no more than about 100 um across and balanced to one
   latency target, with the free branches padded where they are shorter.
 
+As built, the tree builder makes the trunk and the local trees in one pass,
+and the placed trunk and taps above are not yet in the flow. A gate with
+more than 160 registers is cloned at placement, once for each group of at
+most 160 registers split by location, and each clone sits at the centre of
+its group. The clock ports sit in the middle of the south edge, so that the
+root buffer switches about 50 ps earlier than from the corner. On the
+placement of release 1.0 this gave 484 ps of mean insertion and 161 ps of
+skew at the slow corner after the trims, against 505 and 175
+(``runs/tree_and_grt_repair.rst``). The rest lies in ICGx1 gates of about
+65 ps, subtrees of up to four levels below the AXI entry gates, and the
+delay buffers that balance them.
+
 The edge branches are trimmed as a whole at the tree stage, on estimated
 wires. On routed wires a branch spreads out inside it, and on the converged
 route of the setup-family RTL the port registers arrived up to 101.1 ps
@@ -384,7 +396,8 @@ sits behind the same seven levels (1,024, 128, 32, 8, 4, 2 and 1 buffers).
 The port has a buffer of its own at the south edge, and two repeaters carry
 the trunk from it to the root. The tree uses RVT cells, because it switches
 only in shift and its leakage counts in the idle power. Functional mode
-holds ``scan_en`` at 0, so the resizer never touches the tree.
+holds ``scan_en`` at 0, but the sign-off reads the slew of the tree in both
+modes, so the design-rule repairs free it while they run.
 
 In shift mode ``scan_en`` has a minimum input delay of zero from the mean
 clock arrival. Its tree must therefore be slower than the latest register
@@ -507,4 +520,10 @@ neither worst slack lies below where the pass found it, and the stage stops
 with an error if any cell changed other than by its threshold voltage.
 An ECO that added buffers and routed the whole block again did not
 converge in useful time (``runs/eco_reroute.rst``), so every repair that
-adds or moves cells is made before the route.
+adds or moves cells is made before the route. The tree stage repairs on
+estimated wires, and a stage of its own then routes globally once as a
+trial, trims the port-register clocks and repairs design rules, setup and
+hold on the trial's wires (``runs/tree_and_grt_repair.rst``). The
+global-route stage routes the repaired placement afresh. Hold is repaired
+with delay cells only, which took the tree stage's hold cells from 12,345 to
+4,873 on the release placement.

@@ -43,7 +43,7 @@ set cells_setup [llength [$block getInsts]]
 # Hold
 # The margin here is small, because global route repairs hold again on
 # better parasitics with a margin of its own.
-repair_timing -hold -hold_margin 5 -verbose
+repair_hold 5
 
 # The AXI registers fill the gaps between the north banks, and hold buffers
 # there may find room only south of the 42 um macro row, beyond the placer's

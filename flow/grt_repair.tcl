@@ -40,10 +40,10 @@ foreach port [$block getBTerms] {
     if {![llength $iterms]} {
         continue
     }
-    # An input must meet only buffers or inverters. An output driven by a
-    # buffer or inverter is fine whatever else the net feeds, and one driven
-    # by a register or tie as long as the net feeds no logic (a chain's next
-    # scan input aside).
+    # An input must meet only buffers, delay cells or inverters. An output
+    # driven by a buffer or inverter is fine whatever else the net feeds, and
+    # one driven by a register or tie as long as the net feeds no logic (a
+    # chain's next scan input aside).
     set driver [$net getFirstOutput]
     set driver_master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
     if {[$port getIoType] eq "INPUT"} {
@@ -58,7 +58,7 @@ foreach port [$block getBTerms] {
     set logic 0
     foreach iterm $cells {
         set master [[[$iterm getInst] getMaster] getName]
-        if {![string match BUF* $master] && ![string match INV* $master]} {
+        if {![string match BUF* $master] && ![string match INV* $master] && ![string match HB* $master]} {
             incr logic
         }
     }
@@ -160,7 +160,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 repair_electrical 25
 repair_setup -setup_margin 10 -repair_tns 100 -max_passes 1 -skip_buffer_removal -verbose
 lappend figures [list setup [stage_figures]]
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 lappend figures [list hold [stage_figures]]
 
 detailed_placement -max_displacement {1000 300}

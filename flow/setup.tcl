@@ -113,6 +113,22 @@ proc repair_electrical {slew_margin} {
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
+# Hold repair with delay cells
+# An HB4xp67 delays about 30 ps at the fast corner for 1.4 times the area of
+# a BUFx2, which delays 12 ps. With every buffer free, hold repair built
+# chains of plain buffers. The tree stage of release 1.0 added 12,345 cells
+# for hold, and over a thousand of them, on the AXI read data inputs, crowded
+# the north corners, where global route overflowed once repair had added
+# more. The buffers are therefore barred while hold is repaired, and the
+# delay cells are freed (the platform bars them with every other xp cell).
+proc repair_hold {margin} {
+    set buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    set_dont_use $buffers
+    repair_timing -hold -hold_margin $margin -verbose
+    unset_dont_use $buffers
+}
+
 # Setup repair with SLVT
 # Setup repair may swap cells on failing paths to SLVT, up to the share that
 # the idle power allows (design plan, Threshold voltages). Above that share

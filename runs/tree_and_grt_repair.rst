@@ -1,0 +1,123 @@
+Clock tree depth, gate clones and repair on a trial global route
+================================================================
+
+These trials ran on the placement of release 1.0 (``release_1_0.rst``),
+stage by stage with the scripts of this commit, each in a build folder of
+its own at 4 to 8 threads. None of them reached the detailed router or the
+sign-off command. Figures are the flow's own, on estimated parasitics
+(placement or global route, as named).
+
+Where the insertion delay went
+------------------------------
+
+The release tree had 505 ps of mean insertion at the slow corner, with
+174.6 ps of skew, where the plan aims at about 300 and 60. Tracing the
+clock path of the earliest and latest registers on the tree stage's
+database showed three causes:
+
+* The ``clk`` pin sat at the west end of the south edge. Two repeaters
+  carried the clock 240 um to the root buffer in the middle of the core,
+  which it left at 148.8 ps.
+* The largest gates drove 768 to 1,676 registers (the sequencer's unit gate
+  and tag gate, the refetch gates), with four or five buffer levels below
+  them. The tree builder delayed every other branch to match, with chains
+  of up to eight BUFx24 delay buffers (25 ps each) on the way to the free
+  registers.
+* An ICGx1 takes 62 to 67 ps from its clock input to the first buffer of
+  its subtree, and each level of BUFx12 takes 30 to 50 ps.
+
+Two changes address the first two causes:
+
+* ``flow/pins.tcl`` puts ``clk`` and ``pclk`` in the middle of the south
+  edge, between the other south ports. On the trial the root buffer now
+  switches at 95.8 ps.
+* ``flow/gate_clones.tcl``, sourced by the placement stage, clones every
+  gate with more than 160 registers once for each group of at most 160,
+  split by location, and places the gate and each clone at the centre of
+  its group. On the release placement it cloned 26 gates into 94 clones.
+
+The clones are made in the placement stage because, made in the tree
+stage itself, they stopped its last ``repair_design`` with a signal 11
+(``odb::dbModITerm::getParent`` under ``RepairDesign::repairDriver``), with
+the instance made in odb or by ``make_instance`` alike. A ``repair_design``
+on the placed database with clones, in a session of its own, ran through.
+That last repair of the tree stage is now left to the repair stage that
+follows, which opens the database in a new session.
+
+======================================= ============== ===================
+Tree stage, slow corner, estimated      Release 1.0    Clones, clock pin
+======================================= ============== ===================
+Mean insertion after the builder        503.9 ps       481.9 ps
+Skew after the builder                  182.2 ps       139.4 ps
+Mean insertion after the trims          505.2 ps       484.3 ps
+Skew after the trims                    174.6 ps       160.9 ps
+Port registers from the mean            44.0 ps        31.4 ps (40.7 fast)
+Delay buffers of the builder            91             99
+======================================= ============== ===================
+
+The clones alone take the insertion down by about 20 ps and the skew by
+about 40 ps, far less than the plan's target. The latest registers now sit
+behind the AXI entry gates, whose subtrees still reach four levels, and
+behind delay buffers that the builder added to balance them.
+
+Hold with delay cells
+---------------------
+
+The tree-stage hold repair built its delay out of plain buffers. On the
+release's tree-stage database 1,066 of the hold buffers in the two north
+corners feed ``u_axi.rdata_q`` (the AXI read data inputs, which have a
+minimum input delay of zero from the mean clock arrival). An HB4xp67 gives
+about 30 ps at the fast corner for 1.4 times the area of a BUFx2, which
+gives 12 ps, so hold repair now runs with the buffers barred and the delay
+cells free (``repair_hold`` in ``flow/setup.tcl``).
+
+======================================= ============== ===================
+Tree-stage repair, cells added for hold Buffers        Delay cells only
+======================================= ============== ===================
+Release placement and tree              12,345         4,873
+Clones and clock pin                    13,197         4,969
+======================================= ============== ===================
+
+Hold after the repair is -1.4 and -3.1 ps at the fast corner, as before.
+
+Repair on a trial global route
+------------------------------
+
+At the release's global route, setup read 190 ps and hold 75 ps worse than
+at the tree stage, most of it in clock arrivals: a gate's registers moved
+by +12 to +76 ps between the placement estimate and the global route. The
+new stage ``4_2_repair`` (``flow/grt_repair.tcl``) routes globally once as
+a trial, repairs on those wires, legalizes, and leaves the route itself to
+a fresh global route in the next stage. It also gives a buffer to each port
+that meets logic directly (4 on the release placement, the ports that the
+sign-off named) and trims the port-register clocks on the trial wires.
+
+On the release placement, with the tree-stage hold repair of buffers:
+
+================== ========= ========= ============== ===============
+Step               Setup     Hold      Port registers Slew violations
+================== ========= ========= ============== ===============
+Trial route        -133.5 ps -117.7 ps 140.6 ps       519
+Port-clock trim    -214.0 ps -69.4 ps  66.7 ps        519
+Design rules, setup +10.1 ps -69.4 ps  66.7 ps        58
+Hold               +3.4 ps   -2.9 ps   66.7 ps        58
+================== ========= ========= ============== ===============
+
+The design-rule repair (25% slew margin) added 1,460 buffers in 721 nets,
+setup repair resized 196 cells (174 to another threshold voltage), and
+hold repair added 409 buffers. The 58 slew violations left are clock
+nets, which repair does not touch: the trim had taken eight north leaves
+one size up, and the buffer above them read up to 388 ps of input slew. The
+stage now takes the driver of such a clock buffer one size up after the
+trim.
+
+The fresh global route of the repaired placement did not converge. After 50
+extra passes it began taking non-default rules off clock nets (GRT-0273)
+and started over, and it was stopped there. A route of the same database
+with one extra pass wrote its congestion report: 3,126 overflowing edges,
+with 2,250 of the overflow in the north-west corner (x 0 to 20 um, y 200
+to 222 um) and 1,511 between x 180 and 220 um on the north edge. The
+release's own global route had needed 19 extra passes there. On the
+tree-stage database the north-west corner held 2,262 cells (506 of them
+hold buffers) and the north-east area 3,086 (2,016 hold buffers); the
+repair added about 300 to each.
