@@ -146,6 +146,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$resized} {
         break
     }
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
 }
 lappend figures [list trim [stage_figures]]
