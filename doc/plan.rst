@@ -288,9 +288,11 @@ The tree is built from the data flow, in three parts, with a target of about
   no register sits behind two gates in series. No enable reads a flop
   behind its own gate, apart from an awake flop. The first vector of a
   meshlet waits for its admission in the ingress output register, so that
-  register's gate opens only once the vector can leave, and its enable takes
-  the last and open flags of the register and the two admission answers of
-  the sequencer. The flags sit on the free clock with the valid bit, and the
+  register's gate opens only once the vector can leave and another moves in,
+  and its enable takes the last and open flags of the register, the two
+  admission answers of the sequencer and the valid bit of the head register.
+  An empty output register has room in every cycle, and without the head's
+  valid bit its gate ran through the idle window. The flags sit on the free clock with the valid bit, and the
   answers are registered on the free clock in the sequencer. The
   synthesized netlist has 202 gates, 41 of them in the staging store, and
   ``make check-gates`` finds none behind another gate.

@@ -194,12 +194,14 @@ module asp_ingress (
     end
 
     // The output register loads through a clock gate rather than hold
-    // multiplexers.
+    // multiplexers. The gate opens only when a vector moves in: an empty
+    // register has room in every cycle, and with out_room as the enable the
+    // gate ran through the whole idle window.
     wire out_clk;
 
     asp_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (out_room),
+        .enable      (pop),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );

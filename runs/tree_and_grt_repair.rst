@@ -121,3 +121,32 @@ release's own global route had needed 19 extra passes there. On the
 tree-stage database the north-west corner held 2,262 cells (506 of them
 hold buffers) and the north-east area 3,086 (2,016 hold buffers); the
 repair added about 300 to each.
+
+Idle power by cell class
+------------------------
+
+The idle ratio of release 1.0 was 15.38% at SS (8.03 mW of standard-cell
+power in the idle window, against 52.22 mW sustained). OpenSTA's
+``instance_power`` over the release's final database, its SPEF and the
+idle window's SAIF, at SS, splits the idle window as follows:
+
+============== ======= ========== ==========
+Class          Cells   Idle power Of it leak
+============== ======= ========== ==========
+Clock tree     3,327   4.74 mW    0.32 mW
+Flops          22,211  2.78 mW    0.56 mW
+Other logic    92,781  0.40 mW    0.36 mW
+Clock gates    203     0.08 mW    0.01 mW
+Hold buffers   12,345  0.03 mW    0.03 mW
+============== ======= ========== ==========
+
+Most of the clock tree's idle power is on the free nets: the register tree
+of the root net (0.70 mW), the north and west port branches (0.57 and 0.44
+mW) and the root net itself (0.55 mW). One gated net toggled in the idle
+window: ``u_ingress.out_clk`` (0.26 mW in its 29 buffers, and its 278 flops
+besides). Its gate took ``out_room`` as enable, and an empty output register
+has room in every cycle. The gate now opens only when a vector moves in
+(``pop``), which leaves the loads that count unchanged, since the register's
+contents matter only while it holds a valid vector. The pack-lane unit
+bench, whose ingress cases cover the admission and the output register,
+passes 17 of 17 with the change.
