@@ -11,25 +11,12 @@
 # by location, and the gate and each clone sit at the centre of their group.
 set clone_limit 160
 
-proc split_sinks {entries limit} {
-    if {[llength $entries] <= $limit} {
-        return [list $entries]
-    }
-    set xs [lmap entry $entries {lindex $entry 0}]
-    set ys [lmap entry $entries {lindex $entry 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]]
-}
-
 proc place_at_centre {inst entries} {
     set x_sum 0
     set y_sum 0
     foreach entry $entries {
-        incr x_sum [lindex $entry 0]
-        incr y_sum [lindex $entry 1]
+        incr x_sum [lindex $entry 1]
+        incr y_sum [lindex $entry 2]
     }
     $inst setLocation [expr {$x_sum / [llength $entries]}] [expr {$y_sum / [llength $entries]}]
     $inst setPlacementStatus PLACED
@@ -50,13 +37,13 @@ foreach inst [$block getInsts] {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
             lassign [$iterm getAvgXY] found x y
-            lappend sinks [list $x $y $iterm]
+            lappend sinks [list $iterm $x $y]
         }
     }
     if {[llength $sinks] <= $clone_limit} {
         continue
     }
-    set groups [split_sinks $sinks $clone_limit]
+    set groups [bisect $sinks $clone_limit]
     place_at_centre $inst [lindex $groups 0]
     set index 0
     foreach group [lrange $groups 1 end] {
@@ -74,7 +61,7 @@ foreach inst [$block getInsts] {
         odb::dbNet_create $block ${clone_name}_clk
         connect_pin ${clone_name}_clk $clone_name/GCLK
         foreach entry $group {
-            set iterm [lindex $entry 2]
+            set iterm [lindex $entry 0]
             set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             disconnect_pin [get_nets -of_objects $pin] $pin
             connect_pin ${clone_name}_clk $pin

@@ -6,22 +6,6 @@ set scan_enable_net [$scan_enable_port getNet]
 # Sinks: every SE pin and clock-gate test enable, all on the port's net
 set sinks [lmap iterm [$scan_enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
-# Groups by recursive bisection across the wider side of their box
-proc bisect {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [bisect [lrange $sorted $half end] $limit]]
-}
-
 proc place_buffer {master name x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]

@@ -101,6 +101,23 @@ proc require_clean_setup {stage} {
     }
 }
 
+# Groups of {object x y} by recursive bisection across the wider side of
+# their box, until no group holds more than limit
+proc bisect {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [bisect [lrange $sorted $half end] $limit]]
+}
+
 # Design rules
 # scan_mode and scan_en are constant in the functional mode and the resizer
 # passes over nets under case analysis, so they are freed while the rules are
