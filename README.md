@@ -55,6 +55,20 @@ as its record says, and every stage reran where its inputs changed.
 * Own checks: the idle ratio is **15.38% at SS** against 15% (13.26% at TT),
   over the limit; drain latency, scan shift, four-state, random-start reset,
   utilization, SLVT share and the hand-off views pass.
+* Since release 1.0, and not yet through a route or a sign-off run
+  (`runs/tree_and_grt_repair.rst`): the clock ports sit in the middle of the
+  south edge, gates with more than 160 registers are cloned at placement,
+  hold is repaired with delay cells only, and a stage of its own repairs on
+  a trial global route before the global route proper. On the release
+  placement the tree's mean insertion fell from 505 to 484 ps and its skew
+  from 175 to 161 ps at SS, and the tree stage's hold cells from 12,345 to
+  4,873. Repair on the trial route took setup from -133.5 to +3.4 ps and
+  hold from -117.7 to -2.9 ps (estimated), but with hold repaired by plain
+  buffers the fresh global route after it overflowed in the north corners;
+  with delay cells the trial route needed 8 to 10 extra passes instead of
+  19. The ingress output gate no longer clocks its register through the
+  idle window (0.26 mW of clock buffers and 278 flops at SS on release 1.0).
+  CI passed on a fresh clone of commit d8abe32 in 1,142 s.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
