@@ -358,3 +358,43 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 30,181
      - ``rtl_check_names.rst``
+   * - gate clones and clock pins in the middle of the south edge, on the release placement (tree stage)
+     - 4
+     - clock tree with repair
+     - -50.0
+     - -2.68
+     - -7.7
+     - \-
+     - \-
+     - 34,957
+     - ``tree_and_grt_repair.rst``
+   * - repair on a trial global route, release placement and tree, hold with buffers
+     - 4
+     - repair stage; its fresh global route stopped
+     - +3.4 (trial wires)
+     - 0.0
+     - -2.9
+     - 3,126 edges after one extra pass of the fresh route
+     - \-
+     - 35,085
+     - ``tree_and_grt_repair.rst``
+   * - hold with delay cells only, release placement and tree (tree stage)
+     - 4
+     - clock tree with repair
+     - -31.8
+     - -0.18
+     - -1.4
+     - \-
+     - \-
+     - 34,208
+     - ``tree_and_grt_repair.rst``
+   * - flow of commit 2db889d on the synthesis that keeps registers apart, release clone
+     - 4
+     - trial global route of the repair stage, stopped
+     - -168.0 (tree stage)
+     - -10.47
+     - -29.2
+     - 14,737 edges after one extra pass
+     - \-
+     - 34,436
+     - ``tree_and_grt_repair.rst``

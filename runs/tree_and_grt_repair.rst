@@ -150,3 +150,56 @@ has room in every cycle. The gate now opens only when a vector moves in
 contents matter only while it holds a valid vector. The pack-lane unit
 bench, whose ingress cases cover the admission and the output register,
 passes 17 of 17 with the change.
+
+The flow on the new synthesis
+-----------------------------
+
+``make -k signoff THREADS=8`` ran in the release clone at commit 2db889d
+(the synthesis that keeps registers apart, clones, clock pins in the
+middle, hold with delay cells, the repair stage). It was stopped in the
+repair stage's trial route, so nothing of it reached the detailed router.
+
+================================= ============ ==============================
+Stage                             Ended        Figures
+================================= ============ ==============================
+synthesis                         07:21        117,304 cells, 30,181 um2
+placement                         09:16        setup -40.9 ps, 26 gates cloned
+                                               into 94 clones
+tree                              09:27        clk mean 486.1 ps, skew
+                                               189.4 ps, port registers
+                                               27.2 ps (33.3 fast) at SS
+tree-stage repair                 09:34        4,571 cells for hold; setup
+                                               -168.0 ps, hold -42.4 ps (SS)
+                                               and -29.2 ps (FF) left
+trial global route                stopped      35 extra passes, still
+                                               overflowing
+================================= ============ ==============================
+
+The hold left at the tree stage sits on SRAM inputs, such as
+``u_stage.bank[3].u_bank.wdata[35]`` into its macro's ``wd_in[35]``
+(-29.2 ps at FF): that SRAM's clock arrives 90 ps after its data
+register's, where the SRAM taps are meant to give it a 40 ps lead. The
+taps of 17 of the 22 macros lie 44 to 138 um from their pins and reach the
+macro no earlier than the registers (``reports/4_cts_sram_taps.rpt``).
+
+A global route of the tree-stage database with a single extra pass
+reported 14,737 overflowing edges. 8,745 of the overflow lies between x 0
+and 20 um and y 160 and 180 um on the west edge, and 2,098 just north of
+it. The nets there are the ingress head register (``u_ingress.head_data``,
+in 2,009 of the congested edges), the pack lanes' inputs and the staging
+store's write data. The west band from y 150 to 190 um holds 7,348 cells
+(1,141 um2, 71% of its area) on the new placement, against 6,663 (1,038
+um2, 65%) on the release placement, so the new placement packed the
+ingress end of the lanes tighter. The global placer's routability passes
+run without the global router's layer adjustments, so they may see more
+capacity there than the route has. A placement with those adjustments set
+for the placer was started at the end of this session (below).
+
+Not run
+-------
+
+No detailed route, extraction or sign-off command ran on any of these
+trials, and the port-register spread, slew and hold of the trials are
+estimates on placement or global-route wires. The ingress gate change is
+in the RTL after commit 2db889d, so the run on the new synthesis does not
+contain it.
