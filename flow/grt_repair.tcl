@@ -25,9 +25,10 @@ proc port_buffer_location {port} {
     return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# The ports keep their nets and pins, and the cells move to a new net
-# behind the buffer. Moving a port to a new net lost its pin shapes, and
-# the router's pin access then stopped on it (signal 11).
+# The ports keep their nets, and the cells move to a new net behind the
+# buffer. With the ports moved to new nets by the timer's edit commands
+# instead, pin access stopped with a signal 11 while it read the ports
+# (TopLayerBTermHandler::processBTermsAboveTopLayer).
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set port_buffers {}
 foreach port [$block getBTerms] {
