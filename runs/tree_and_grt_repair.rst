@@ -203,3 +203,30 @@ trials, and the port-register spread, slew and hold of the trials are
 estimates on placement or global-route wires. The ingress gate change is
 in the RTL after commit 2db889d, so the run on the new synthesis does not
 contain it.
+
+Placement with the route's layer adjustments
+--------------------------------------------
+
+The global placer's routability passes now route with the layer
+adjustments of the global-route stage (``flow/grt_layers.tcl`` sourced
+before ``global_placement``), so that they see the capacity that the route
+will have. The trial ran the flow of this commit from the floorplan of the
+new synthesis, at 8 threads, up to the repair stage's trial route.
+
+======================================== ================ =================
+Figure                                   Without          With
+======================================== ================ =================
+Placer's first routability overflow      999.3            1,640.8
+Area inflated by the placer              4,286 um2 (+23%) 6,123 um2 (+33%)
+West band, cell area at global placement 984 um2          866 um2
+Tree stage, setup at SS                  -168.0 ps        -31.1 ps
+Tree stage, setup TNS                    -10.47 ns        -0.82 ns
+Tree stage, hold at FF                   -29.2 ps         -6.4 ps
+Tree stage, cells added for hold         4,571            3,912
+Trial global route                       stopped after 35 9 extra passes,
+                                         extra passes     no overflow
+======================================== ================ =================
+
+The west band (x 0 to 40 um, y 150 to 190 um) is the one where the route
+of the new synthesis overflowed most. The route stage's own global route,
+the detailed route and the sign-off have not run on this placement.
