@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 2_floorplan
 
 # Global placement
+# The routability-driven passes route with the global router's layer
+# adjustments of the route stage, so that they see the capacity that global
+# route will have.
+source $flow_dir/grt_layers.tcl
+
 if {[info exists ::env(PLACE_EFFORT)] && $::env(PLACE_EFFORT) eq "quick"} {
     global_placement -density 0.60
 } else {
