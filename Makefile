@@ -99,7 +99,7 @@ $(eval $(call stage,2_floorplan,2_5_taps.odb,pdn))
 # the timing-driven passes, which take most of an hour at full size.
 PLACE_EFFORT ?= full
 export PLACE_EFFORT
-$(eval $(call stage,3_1_global_place,2_floorplan.odb,global_place,flow/scan_stitch.tcl,$(if $(filter quick,$(PLACE_EFFORT)), quick)))
+$(eval $(call stage,3_1_global_place,2_floorplan.odb,global_place,flow/scan_stitch.tcl flow/grt_layers.tcl,$(if $(filter quick,$(PLACE_EFFORT)), quick)))
 $(eval $(call stage,3_place,3_1_global_place.odb,place,flow/scan_enable_tree.tcl flow/gate_clones.tcl))
 
 floorplan: $(BUILD)/2_floorplan.odb
