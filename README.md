@@ -68,6 +68,10 @@ as its record says, and every stage reran where its inputs changed.
   with delay cells the trial route needed 8 to 10 extra passes instead of
   19. The ingress output gate no longer clocks its register through the
   idle window (0.26 mW of clock buffers and 278 flops at SS on release 1.0).
+  On the new synthesis the trial global route first overflowed in the west
+  band, which the placement had packed to 71%. The placer's routability
+  passes now see the route's layer adjustments, and the trial route then
+  ended with no overflow after 9 extra passes.
   CI passed on a fresh clone of commit d8abe32 in 1,142 s.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
