@@ -398,3 +398,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 34,436
      - ``tree_and_grt_repair.rst``
+   * - placement with the route's layer adjustments, new synthesis, repair stage and fresh global route
+     - 4
+     - global route
+     - -152.8
+     - -6.12
+     - -24.0
+     - 0
+     - \-
+     - 34,850
+     - ``tree_and_grt_repair.rst``

@@ -230,3 +230,32 @@ Trial global route                       stopped after 35 9 extra passes,
 The west band (x 0 to 40 um, y 150 to 190 um) is the one where the route
 of the new synthesis overflowed most. The route stage's own global route,
 the detailed route and the sign-off have not run on this placement.
+
+The same trial went on through the repair stage and the global-route
+stage:
+
+================== ========= ========= ============== ===============
+Step               Setup     Hold      Port registers Slew violations
+================== ========= ========= ============== ===============
+Trial route        -155.5 ps -47.0 ps  80.8 ps        322
+Port-clock trim    -130.9 ps -33.2 ps  55.9 ps        322
+Design rules, setup +10.0 ps -42.7 ps  55.9 ps        0
+Hold               +1.7 ps   +10.0 ps  55.9 ps        0
+Fresh global route -152.8 ps -24.0 ps  59.7 ps (63.0 74
+                                       fast)
+================== ========= ========= ============== ===============
+
+The fresh global route ended after 11 extra passes with no overflow, so
+the repaired placement routes. Its timing, though, is not that of the trial
+route: the worst setup path runs from ``axi_wready`` into the enables of
+``u_axi.wdata_q``, whose clock now arrives 75 ps before the mean (414.7
+against 489.6 ps at SS), and setup lost 154 ps and hold 34 ps between the
+two routes of the same placement. The clock nets take other routes in the
+fresh route, so repairs made on the trial's clock arrivals do not carry
+over. The repair has to keep its own routes: the global route, the repairs
+and an incremental route of the changed nets in one stage, as the branch
+``grt-repair`` did on the release placement, where the incremental route
+after repair sat in congestion passes. With delay cells for hold and the
+placer's view of the route's capacity, the trial routes now end in 8 to 11
+extra passes, which was not the case then. That stage has not been
+written or run yet.
