@@ -526,6 +526,10 @@ adds or moves cells is made before the route. The tree stage repairs on
 estimated wires, and a stage of its own then routes globally once as a
 trial, trims the port-register clocks and repairs design rules, setup and
 hold on the trial's wires (``runs/tree_and_grt_repair.rst``). The
-global-route stage routes the repaired placement afresh. Hold is repaired
+global-route stage routes the repaired placement afresh, and on the new
+synthesis that fresh route gave the clock nets other routes: setup read
+-152.8 ps where the trial's wires had read +1.7 ps. The repairs must
+therefore keep their own routes, with an incremental route of the changed
+nets in the same stage (not yet in the flow). Hold is repaired
 with delay cells only, which took the tree stage's hold cells from 12,345 to
 4,873 on the release placement.

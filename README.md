@@ -71,8 +71,12 @@ as its record says, and every stage reran where its inputs changed.
   On the new synthesis the trial global route first overflowed in the west
   band, which the placement had packed to 71%. The placer's routability
   passes now see the route's layer adjustments, and the trial route then
-  ended with no overflow after 9 extra passes.
-  CI passed on a fresh clone of commit d8abe32 in 1,142 s.
+  ended with no overflow after 9 extra passes. The repairs met their
+  margins on the trial's wires (setup +1.7 ps, hold +10.0 ps, no slew
+  violation), but the fresh global route after them routed the clock nets
+  differently and read setup -152.8 ps and hold -24.0 ps, so the repairs
+  must keep their own routes (not yet in the flow).
+  CI passed on a fresh clone of commit fd20fe8 in 1,170 s.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
