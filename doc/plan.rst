@@ -528,8 +528,8 @@ trial, trims the port-register clocks and repairs design rules, setup and
 hold on the trial's wires (``runs/tree_and_grt_repair.rst``). The
 global-route stage routes the repaired placement afresh, and on the new
 synthesis that fresh route gave the clock nets other routes: setup read
--152.8 ps where the trial's wires had read +1.7 ps. The repairs must
-therefore keep their own routes, with an incremental route of the changed
-nets in the same stage (not yet in the flow). Hold is repaired
+-152.8 ps where the trial's wires had read +1.7 ps. An incremental
+route in its place read -176.7 ps: the legalization after the repairs
+moves the wire length by 3%, and the timing is lost there. Hold is repaired
 with delay cells only, which took the tree stage's hold cells from 12,345 to
 4,873 on the release placement.

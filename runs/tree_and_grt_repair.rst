@@ -259,3 +259,15 @@ after repair sat in congestion passes. With delay cells for hold and the
 placer's view of the route's capacity, the trial routes now end in 8 to 11
 extra passes, which was not the case then. That stage has not been
 written or run yet.
+
+An incremental variant ran at the end of the session on the same tree
+stage (``global_route -start_incremental`` before the repairs and
+``-end_incremental`` after the legalization, a scratch change to the
+stage, not in the repository). It read the same figures up to the hold
+repair, and after the incremental route setup -176.7 ps, hold -22.4 ps,
+port registers 69.1 ps and 112 slew violations. The legalization after
+the repairs had moved the wire length by 3% (HPWL 1,224,521 um after it),
+so most nets, clocks among them, were routed again. The timing is lost in
+the legalization that follows the repairs, whichever way the block is then
+routed; legalizing only the new and resized cells is the next thing to
+try.

@@ -74,8 +74,10 @@ as its record says, and every stage reran where its inputs changed.
   ended with no overflow after 9 extra passes. The repairs met their
   margins on the trial's wires (setup +1.7 ps, hold +10.0 ps, no slew
   violation), but the fresh global route after them routed the clock nets
-  differently and read setup -152.8 ps and hold -24.0 ps, so the repairs
-  must keep their own routes (not yet in the flow).
+  differently and read setup -152.8 ps and hold -24.0 ps. An incremental
+  route in place of the fresh one read -176.7 and -22.4 ps: the
+  legalization after the repairs moves the wire length by 3%, and the
+  timing is lost there.
   CI passed on a fresh clone of commit fd20fe8 in 1,170 s.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
