@@ -5,8 +5,8 @@ PYTHON_EXE ?= python3
 # Clock tree in two sessions, so that repair can be run again on a kept tree
 $(eval $(call stage,4_1_cts,3_place.odb,cts,scripts/clock_report.tcl flow/scan_stitch.tcl flow/scan_restitch.tcl))
 $(eval $(call stage,4_cts,4_1_cts.odb,cts_repair,scripts/clock_report.tcl))
-$(eval $(call stage,4_2_repair,4_cts.odb,grt_repair,scripts/clock_report.tcl flow/port_clock_trim.tcl flow/grt_layers.tcl))
-$(eval $(call stage,5_1_grt,4_2_repair.odb,grt,scripts/clock_report.tcl flow/grt_layers.tcl))
+# Global route, with repairs on its wires and an incremental route after them
+$(eval $(call stage,5_1_grt,4_cts.odb,grt,scripts/clock_report.tcl flow/port_clock_trim.tcl flow/grt_layers.tcl))
 
 # The router runs with tcmalloc preloaded (Debian's libtcmalloc-minimal4,
 # installed by make deps), which hands memory back between batches of route
