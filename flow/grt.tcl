@@ -11,6 +11,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $flow_dir/grt_layers.tcl
 
+# Overflowing edges in a congestion report, which the router writes only
+# when some edge overflows
+proc overflow_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+
 # Legalization of edits only
 # Once the block is routed globally, a legalization that may move every cell
 # undoes the repairs made on the route's wires: on the spread placement the
@@ -145,11 +157,15 @@ set figures [list [list grt [stage_figures]]]
 # The tree stage trims on estimated wires. On global-route wires the port
 # registers spread again (97.8 ps on the release layout, against 44.0 ps
 # estimated), so the leaves are trimmed once more here.
+file delete -force $build_dir/reports/5_1_grt_trim_congestion.rpt
 global_route -start_incremental
 set snapshot [placement_snapshot]
 trim_port_clocks clk 35.0 $build_dir/reports/5_1_grt_port_trim.rpt
 legalize_edits $snapshot
-global_route -end_incremental -critical_nets_percentage 0
+# Overflow left here is counted after the last incremental route below.
+global_route -end_incremental -critical_nets_percentage 0 -congestion_iterations 50 \
+    -congestion_report_file $build_dir/reports/5_1_grt_trim_congestion.rpt -allow_congestion
+puts "Overflowing edges after the trim's incremental route: [overflow_count $build_dir/reports/5_1_grt_trim_congestion.rpt]"
 # The trim's edits leave the estimate inconsistent (EST-0104 at the next
 # repair) until it is made again from placement first.
 estimate_parasitics -placement
@@ -217,22 +233,13 @@ global_connect
 # Congestion is allowed here only so that the map is written, and the stage
 # stops below on any overflow.
 file delete -force {*}[glob -nocomplain $build_dir/reports/5_1_grt_congestion*.rpt]
-global_route -end_incremental -critical_nets_percentage 0 \
+global_route -end_incremental -critical_nets_percentage 0 -congestion_iterations 50 \
     -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt \
     -allow_congestion
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 lappend figures [list incr [stage_figures]]
 
-proc overflow_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set file [open $report]
-    set count [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-    return $count
-}
 set overflow [overflow_count $build_dir/reports/5_1_grt_congestion.rpt]
 if {$overflow} {
     write_db $build_dir/5_1_grt_congested.odb
