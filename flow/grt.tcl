@@ -63,6 +63,7 @@ proc legalize_edits {snapshot} {
     if {$status} {
         error $message
     }
+    check_placement -verbose
 }
 
 # Port buffers
@@ -172,6 +173,12 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 
 # Clock buffer input slew
+# The route stays open for incremental updates from here to the end of the
+# stage. The buffers sized up here are legalized at once, before the
+# repairs' cells fill the gaps near them: left to the last legalization,
+# with the cells around them locked, they overlapped taps and registers.
+global_route -start_incremental
+set snapshot [placement_snapshot]
 # A leaf buffer that the trim takes one size up loads the buffer above it.
 # On the release layout eight such north leaves on one net read up to 388 ps
 # of input slew at the slow corner. A clock buffer whose input slew is over
@@ -209,6 +216,9 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     estimate_parasitics -global_routing
 }
+legalize_edits $snapshot
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 lappend figures [list trim [stage_figures]]
 
 # Design rules, setup and hold
@@ -219,7 +229,6 @@ lappend figures [list trim [stage_figures]]
 # nets of new, resized or moved cells are routed again, so the clock routes
 # that the repairs were timed on stay.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-global_route -start_incremental
 set snapshot [placement_snapshot]
 repair_electrical 25
 repair_setup -setup_margin 10 -repair_tns 100 -max_passes 1 -skip_buffer_removal -verbose
