@@ -173,12 +173,11 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 
 # Clock buffer input slew
-# The route stays open for incremental updates from here to the end of the
-# stage. The buffers sized up here are legalized at once, before the
-# repairs' cells fill the gaps near them: left to the last legalization,
+# The buffers sized up here are legalized and routed round by round, before
+# the repairs' cells fill the gaps near them: left to the last legalization,
 # with the cells around them locked, they overlapped taps and registers.
-global_route -start_incremental
-set snapshot [placement_snapshot]
+# Parasitics from global routing cannot be estimated while an incremental
+# route is open (EST-0005), so each round closes its own.
 # A leaf buffer that the trim takes one size up loads the buffer above it.
 # On the release layout eight such north leaves on one net read up to 388 ps
 # of input slew at the slow corner. A clock buffer whose input slew is over
@@ -201,6 +200,8 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     set resized 0
+    global_route -start_incremental
+    set snapshot [placement_snapshot]
     dict for {name driver} $drivers {
         set index [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
         if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
@@ -210,15 +211,14 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     puts "Clock slew round $round: [dict size $drivers] drivers of slow clock buffer inputs, $resized sized up"
+    legalize_edits $snapshot
+    global_route -end_incremental -critical_nets_percentage 0 -congestion_iterations 50 -allow_congestion
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     if {!$resized} {
         break
     }
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
 }
-legalize_edits $snapshot
-estimate_parasitics -placement
-estimate_parasitics -global_routing
 lappend figures [list trim [stage_figures]]
 
 # Design rules, setup and hold
@@ -229,6 +229,7 @@ lappend figures [list trim [stage_figures]]
 # nets of new, resized or moved cells are routed again, so the clock routes
 # that the repairs were timed on stay.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+global_route -start_incremental
 set snapshot [placement_snapshot]
 repair_electrical 25
 repair_setup -setup_margin 10 -repair_tns 100 -max_passes 1 -skip_buffer_removal -verbose
