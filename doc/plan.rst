@@ -523,13 +523,20 @@ with an error if any cell changed other than by its threshold voltage.
 An ECO that added buffers and routed the whole block again did not
 converge in useful time (``runs/eco_reroute.rst``), so every repair that
 adds or moves cells is made before the route. The tree stage repairs on
-estimated wires, and a stage of its own then routes globally once as a
-trial, trims the port-register clocks and repairs design rules, setup and
-hold on the trial's wires (``runs/tree_and_grt_repair.rst``). The
-global-route stage routes the repaired placement afresh, and on the new
-synthesis that fresh route gave the clock nets other routes: setup read
--152.8 ps where the trial's wires had read +1.7 ps. An incremental
-route in its place read -176.7 ps: the legalization after the repairs
-moves the wire length by 3%, and the timing is lost there. Hold is repaired
+estimated wires. The global-route stage then routes, trims the
+port-register clocks and repairs design rules, setup and hold on its own
+wires, inside an incremental route: only new and resized cells are
+legalized, with every other cell locked, and only the nets that changed
+are routed again, so the clock routes that the repairs were timed on stay.
+A fresh route after the repairs, or a legalization that moves every cell
+or every cell off the clock nets, routed most nets again and lost 150 to
+180 ps of setup
+(``runs/tree_and_grt_repair.rst``, ``runs/grt_incremental.rst``). With the
+edits alone legalized, hold survives the route, but setup does not yet:
+new cells find no free sites near their nets in the north band by the AXI
+ports, which the tree stage fills to 98%, and repair rounds on the updated
+route do not converge. Whitespace kept for repair in the crowded bands,
+and a W port whose ``axi_wready`` drives a few flops rather than 256 data
+selects, are the open steps. Hold is repaired
 with delay cells only, which took the tree stage's hold cells from 12,345 to
 4,873 on the release placement.

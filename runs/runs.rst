@@ -408,3 +408,53 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 34,850
      - ``tree_and_grt_repair.rst``
+   * - global-route stage with repairs inside an incremental route, unchanged cells locked, release clone at commit 4a5a023
+     - 4
+     - global route
+     - -288.3
+     - -2.45
+     - +7.7
+     - 0
+     - \-
+     - 34,828
+     - ``grt_incremental.rst``
+   * - the same, only cells on clock nets locked (scratch)
+     - 4
+     - global route
+     - -177.8
+     - -11.78
+     - -17.7
+     - 0
+     - \-
+     - 34,852
+     - ``grt_incremental.rst``
+   * - the same as the release clone's, with three further repair rounds (scratch)
+     - 4
+     - global route
+     - -295.6
+     - -5.85
+     - +5.6
+     - 0
+     - \-
+     - 34,879
+     - ``grt_incremental.rst``
+   * - repair rounds with the edits' neighbours free within 2 um and 5 um (scratch, two runs)
+     - 4
+     - global route, stopped in round 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``grt_incremental.rst``
+   * - tree stage with a hold margin of 40 ps (scratch)
+     - 4
+     - clock tree
+     - -1,325.8
+     - -183.51
+     - -22.6
+     - \-
+     - \-
+     - 36,683
+     - ``grt_incremental.rst``

@@ -58,8 +58,8 @@ as its record says, and every stage reran where its inputs changed.
 * Since release 1.0, and not yet through a route or a sign-off run
   (`runs/tree_and_grt_repair.rst`): the clock ports sit in the middle of the
   south edge, gates with more than 160 registers are cloned at placement,
-  hold is repaired with delay cells only, and a stage of its own repairs on
-  a trial global route before the global route proper. On the release
+  hold is repaired with delay cells only, and design rules, setup and hold
+  are repaired again on global-route wires. On the release
   placement the tree's mean insertion fell from 505 to 484 ps and its skew
   from 175 to 161 ps at SS, and the tree stage's hold cells from 12,345 to
   4,873. Repair on the trial route took setup from -133.5 to +3.4 ps and
@@ -74,11 +74,17 @@ as its record says, and every stage reran where its inputs changed.
   ended with no overflow after 9 extra passes. The repairs met their
   margins on the trial's wires (setup +1.7 ps, hold +10.0 ps, no slew
   violation), but the fresh global route after them routed the clock nets
-  differently and read setup -152.8 ps and hold -24.0 ps. An incremental
-  route in place of the fresh one read -176.7 and -22.4 ps: the
-  legalization after the repairs moves the wire length by 3%, and the
-  timing is lost there.
-  CI passed on a fresh clone of commit fd20fe8 in 1,170 s.
+  differently and read setup -152.8 ps and hold -24.0 ps. The global-route
+  stage now holds the repairs and keeps its own route: it legalizes only
+  new and resized cells and brings the route up to date incrementally
+  (`runs/grt_incremental.rst`). Hold then survives the route (+7.7 ps), but
+  setup reads -288.3 ps, because new cells find no free sites near their
+  nets in the north band by the AXI ports (cells fill up to 98% of it) and
+  land up to 55 um away; further repair rounds on the updated route do not
+  converge, and the `u_axi.wdata_q` registers, whose 256 next-beat selects
+  `axi_wready` drives, trade setup and hold from round to round. No route
+  of the new synthesis has run.
+  CI passed on a fresh clone of commit 551113d in 1,132 s.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
