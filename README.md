@@ -84,7 +84,7 @@ as its record says, and every stage reran where its inputs changed.
   converge, and the `u_axi.wdata_q` registers, whose 256 next-beat selects
   `axi_wready` drives, trade setup and hold from round to round. No route
   of the new synthesis has run.
-  CI passed on a fresh clone of commit 551113d in 1,132 s.
+  CI passed on a fresh clone of commit a95a4ea in 913 s.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
