@@ -142,3 +142,26 @@ added 25,952 hold cells (3,912 at 5 ps), and its setup fell to -1,325.8 ps
 at the slow corner (-31.1 ps at 5 ps), at 62% utilization. It was stopped
 before its global route. Most register paths lie within 40 ps of their
 hold limit at the fast corner, so hold margin cannot be bought there.
+
+Free columns reserved from placement
+------------------------------------
+
+A scratch trial (8 threads, from the release clone's floorplan) reserved
+free columns for the repairs: hard placement blockages 1.08 um wide every
+10.8 um across the core, shifted off the tap and end cells and cut around
+the bank-cluster regions, to be kept through placement and the tree stage
+and released at the start of the global-route stage. Set before global
+placement, they stopped it (GPL-0304): the placer counted the blockages
+into each bank-cluster region's fixed area, and the regions read -0.96%
+utilization. Set after it, before legalization, they raised the
+legalization's wire-length growth from 9% to 11%, and placement timing
+stayed as it was (-90.2 against -90.1 ps, hold -10.7 ps, estimated). The
+tree stage then failed to legalize four registers at the default
+displacement (DPL-0036); with the wider displacement of the other
+legalizations its legalizations moved cells up to 65.3, 68.9 and 83.8 um
+(23.0, 9.8 and 34.7 um without the columns), and it read setup -536.1 ps
+(TNS -88.9 ns) and hold -46.7 ps, against -31.1 ps and -6.4 ps without.
+It was stopped before its global route. Columns taken from a placement
+that is already this full push the tree stage's cells away just as the
+locked cells push the repairs' cells; whitespace has to come from the
+placement itself.

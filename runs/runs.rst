@@ -458,3 +458,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 36,683
      - ``grt_incremental.rst``
+   * - free columns for repair (placement blockages every 10.8 um) from placement to the tree stage (scratch)
+     - 4
+     - clock tree
+     - -536.1
+     - -88.94
+     - -46.0
+     - \-
+     - \-
+     - 34,463
+     - ``grt_incremental.rst``
