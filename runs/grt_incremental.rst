@@ -160,7 +160,8 @@ tree stage then failed to legalize four registers at the default
 displacement (DPL-0036); with the wider displacement of the other
 legalizations its legalizations moved cells up to 65.3, 68.9 and 83.8 um
 (23.0, 9.8 and 34.7 um without the columns), and it read setup -536.1 ps
-(TNS -88.9 ns) and hold -46.7 ps, against -31.1 ps and -6.4 ps without.
+(TNS -88.9 ns) and hold -46.0 ps at the fast corner, against -31.1 ps and
+-6.4 ps without.
 It was stopped before its global route. Columns taken from a placement
 that is already this full push the tree stage's cells away just as the
 locked cells push the repairs' cells; whitespace has to come from the
