@@ -166,3 +166,26 @@ It was stopped before its global route. Columns taken from a placement
 that is already this full push the tree stage's cells away just as the
 locked cells push the repairs' cells; whitespace has to come from the
 placement itself.
+
+Global placement target
+-----------------------
+
+Two more scratch runs (6 threads each, from the same floorplan, through
+the tree stage) changed only the global placement: a target density of
+0.50 in place of 0.60, and 0.60 with a target overflow of 0.05 in place of
+the default. Figures from each stage's report (estimated) and from the
+same 10 um bin count as above:
+
+========================== ================ ================= ===================
+Figure                     0.60 (flow)      0.50              0.60, overflow 0.05
+========================== ================ ================= ===================
+north bin, after placement 86.0%            84.1%             87.5%
+bins over 70%, placement   41               24                17
+placement setup (TNS)      -90.1 (-1.70 ns) -13.7 (-0.04 ns)  -43.5 (-0.05 ns)
+tree-stage setup (TNS)     -31.1 (-0.82 ns) -147.2 (-7.83 ns) -69.3 (-2.23 ns)
+tree-stage hold (fast)     -6.4             -31.8             -3.0
+tree-stage hold cells      3,912            5,605             3,979
+========================== ================ ================= ===================
+
+The north bin stays full either way, and the placement's gain in setup
+does not survive the tree stage. Neither change is in the flow.

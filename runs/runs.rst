@@ -468,3 +468,23 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 34,463
      - ``grt_incremental.rst``
+   * - global placement at a target density of 0.50 (scratch)
+     - 4
+     - clock tree
+     - -147.2
+     - -7.83
+     - -31.8
+     - \-
+     - \-
+     - 34,427
+     - ``grt_incremental.rst``
+   * - global placement at a target overflow of 0.05 (scratch)
+     - 4
+     - clock tree
+     - -69.3
+     - -2.23
+     - -3.0
+     - \-
+     - \-
+     - 34,325
+     - ``grt_incremental.rst``
