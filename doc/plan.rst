@@ -535,8 +535,8 @@ or every cell off the clock nets, routed most nets again and lost 150 to
 edits alone legalized, hold survives the route, but setup does not yet:
 new cells find no free sites near their nets in the north band by the AXI
 ports, which the tree stage fills to 98%, and repair rounds on the updated
-route do not converge. Whitespace kept for repair in the crowded bands,
-and a W port whose ``axi_wready`` drives a few flops rather than 256 data
+route did not converge, so the stage runs one round. Whitespace kept for
+repair in the crowded bands, and a W port whose ``axi_wready`` drives a few flops rather than 256 data
 selects, are the open steps. Hold is repaired
 with delay cells only, which took the tree stage's hold cells from 12,345 to
 4,873 on the release placement.

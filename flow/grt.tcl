@@ -31,9 +31,7 @@ proc overflow_count {report} {
 # them, and setup went from +1.7 to -176.7 ps and hold from +10.0 to
 # -22.4 ps. Cells that were there before an edit, with the same master, are
 # therefore locked while the edit is legalized, so that only new and resized
-# cells move, and are placed again afterwards. Hold then survives the route,
-# but where the placement is full the new cells land far from their nets
-# (up to 55 um in the north band), and setup does not.
+# cells move, and are placed again afterwards.
 proc placement_snapshot {} {
     set snapshot [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -42,88 +40,22 @@ proc placement_snapshot {} {
     return $snapshot
 }
 
-# Cells that were there before an edit, with the same master, are locked
-# while it is legalized. Cells off the clock nets within $::edit_radius um
-# of a new or resized cell may be left free, so that the edits find room
-# near their nets; at 2 and 5 um that freed 52,652 and 91,474 cells for the
-# first round's 3,151 and 3,185 edits, and the wire length grew by 3% as
-# when every cell was free (run record "Global route with repairs on its
-# own wires"), so the radius is 0: only the edits move.
-set edit_radius 0.0
-
-proc on_clock_net {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc legalize_edits {snapshot} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set radius [expr {round($::edit_radius * $dbu)}]
-    set edits {}
-    set unchanged {}
-    foreach inst [$block getInsts] {
+    set locked {}
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED"} {
             continue
         }
-        set name [$inst getName]
         if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [[$inst getMaster] getName]} {
-            lappend unchanged $inst
-        } else {
-            lappend edits $inst
-        }
-    }
-    # Edits binned on a grid of the radius
-    set bins [dict create]
-    if {$radius > 0} {
-        foreach inst $edits {
-            lassign [$inst getLocation] x y
-            dict lappend bins [expr {$x / $radius}],[expr {$y / $radius}] [list $x $y]
-        }
-    }
-    set locked {}
-    set freed 0
-    foreach inst $unchanged {
-        set near 0
-        if {$radius > 0 && ![on_clock_net $inst]} {
-            lassign [$inst getLocation] x y
-            set bx [expr {$x / $radius}]
-            set by [expr {$y / $radius}]
-            foreach dx {-1 0 1} {
-                foreach dy {-1 0 1} {
-                    set key [expr {$bx + $dx}],[expr {$by + $dy}]
-                    if {![dict exists $bins $key]} {
-                        continue
-                    }
-                    foreach point [dict get $bins $key] {
-                        lassign $point ex ey
-                        if {abs($ex - $x) <= $radius && abs($ey - $y) <= $radius} {
-                            set near 1
-                            break
-                        }
-                    }
-                    if {$near} {
-                        break
-                    }
-                }
-                if {$near} {
-                    break
-                }
-            }
-        }
-        if {$near} {
-            incr freed
-        } else {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } else {
+            incr moved
         }
     }
-    puts "Legalizing [llength $edits] new or resized cells and $freed cells near them, [llength $locked] cells locked"
+    puts "Legalizing $moved new or resized cells, [llength $locked] cells locked"
     set status [catch {detailed_placement -max_displacement {1000 300}} message]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -297,47 +229,26 @@ lappend figures [list trim [stage_figures]]
 # nets of new, resized or moved cells are routed again, so the clock routes
 # that the repairs were timed on stay.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-
-# One round: repairs inside an incremental route, legalization of the
-# edits, and the route brought up to date. Congestion is allowed in the
-# route only so that the map is written; the stage stops below on any
-# overflow after the last round.
-proc repair_round {label setup_margin hold_margin} {
-    global build_dir figures
-    global_route -start_incremental
-    set snapshot [placement_snapshot]
-    repair_electrical 25
-    repair_setup -setup_margin $setup_margin -repair_tns 100 -max_passes 1 -skip_buffer_removal -verbose
-    lappend figures [list "$label setup" [stage_figures]]
-    repair_hold $hold_margin
-    lappend figures [list "$label hold" [stage_figures]]
-    legalize_edits $snapshot
-    global_connect
-    file delete -force {*}[glob -nocomplain $build_dir/reports/5_1_grt_congestion*.rpt]
-    global_route -end_incremental -critical_nets_percentage 0 -congestion_iterations 50 \
-        -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt \
-        -allow_congestion
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-    lappend figures [list "$label route" [stage_figures]]
-}
-
-# The first round repairs everything; the legalization then moves some new
-# cells away from their nets, so further rounds repair what the updated
-# route reads, with smaller margins, until both worst slacks are met or
-# three further rounds have run. On the spread placement of the new
-# synthesis they did not converge: setup after each route read -288.3,
-# -121.8, -61.1 and -295.6 ps (run record "Global route with repairs on its
-# own wires"), so the stage still leaves setup to be met before the route.
-repair_round "round 1" 10 10
-for {set round 2} {$round <= 4} {incr round} {
-    lassign [stage_figures] setup hold
-    if {$setup >= 0.0 && $hold >= 0.0} {
-        break
-    }
-    repair_round "round $round" 5 5
-}
+global_route -start_incremental
+set snapshot [placement_snapshot]
+repair_electrical 25
+repair_setup -setup_margin 10 -repair_tns 100 -max_passes 1 -skip_buffer_removal -verbose
+lappend figures [list setup [stage_figures]]
+repair_hold 10
+lappend figures [list hold [stage_figures]]
+legalize_edits $snapshot
 check_placement -verbose
+global_connect
+
+# Congestion is allowed here only so that the map is written, and the stage
+# stops below on any overflow.
+file delete -force {*}[glob -nocomplain $build_dir/reports/5_1_grt_congestion*.rpt]
+global_route -end_incremental -critical_nets_percentage 0 -congestion_iterations 50 \
+    -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt \
+    -allow_congestion
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+lappend figures [list incr [stage_figures]]
 
 set overflow [overflow_count $build_dir/reports/5_1_grt_congestion.rpt]
 if {$overflow} {
@@ -374,7 +285,7 @@ write_stage 5_1_grt
 utl::teeFileBegin $build_dir/reports/grt.rpt
 foreach entry $figures {
     lassign $entry step values
-    puts [format "After %-14s setup %7.1f ps (slow), hold %7.1f ps (fast), port registers up to %5.1f ps, %d slew violations" \
+    puts [format "After %-6s setup %7.1f ps (slow), hold %7.1f ps (fast), port registers up to %5.1f ps, %d slew violations" \
         $step {*}$values]
 }
 report_stage_timing

@@ -80,8 +80,8 @@ as its record says, and every stage reran where its inputs changed.
   (`runs/grt_incremental.rst`). Hold then survives the route (+7.7 ps), but
   setup reads -288.3 ps, because new cells find no free sites near their
   nets in the north band by the AXI ports (cells fill up to 98% of it) and
-  land up to 55 um away; further repair rounds on the updated route do not
-  converge, and the `u_axi.wdata_q` registers, whose 256 next-beat selects
+  land up to 55 um away. Further repair rounds on the updated route did not
+  converge (-121.8, -61.1 and -295.6 ps), so the stage runs one round, and the `u_axi.wdata_q` registers, whose 256 next-beat selects
   `axi_wready` drives, trade setup and hold from round to round. No route
   of the new synthesis has run.
   CI passed on a fresh clone of commit a95a4ea in 913 s.
