@@ -67,7 +67,8 @@
       "+test=apb_reset",
       "+test=min_resets",
       "+test=registers",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=w_port"
     ]
   },
   "spec": "doc/interface.rst",

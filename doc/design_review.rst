@@ -349,8 +349,9 @@ marks a test that the testbench still has to add.
      - The plan names ``u_axi.word`` (edge 4) and gives edge 6 for the W port
        register when the port is not stalled.
      - Drain latency test (4 cycles on every bank, RTL and synthesized
-       netlist, and the extra-stage case fails); the edge-6 count is still
-       to be added to that test
+       netlist, and the extra-stage case fails). On the RTL it also checks
+       that every beat reaches the W port at the first edge that its data
+       and its AW allow, which is edge 6 for all 2,183 beats of ``mixed``.
    * - A8
      - About 290 new flops on the free clock (the slice data, the free
        check, the admission lookups, the open flag) clock in every idle
@@ -367,10 +368,19 @@ marks a test that the testbench still has to add.
        counters, but WREADY still drives the last select of the 256 data
        flops, which missed by 129.6 ps in the release run.
      - minor
-     - None in the RTL. At one beat a cycle the port register must take the
-       next beat in the cycle of the handshake, so the path depends on
-       placing the W data flops along the north pins.
-     - Routed timing of the merged design (not run)
+     - The slice is replaced by two entries that take turns as the W port
+       register (design plan, section Drain pipeline). A beat enters
+       whichever entry is free at the start of the cycle, and the handshake
+       only clears a valid bit and moves a read select, so ``axi_wready``
+       reaches 7 flops (two valid bits and five copies of the read select)
+       and none of the 512 data flops. On the ORFS synthesis of commit
+       929092b it reached 260 flops (``wdata_q``, the valid, strobe and last
+       flops and the skid valid bit). Each port pin is driven from the two
+       entries through one 2:1 select. The change has not yet been read by
+       a reviewer who did not write it.
+     - ``w_port``, the W port check of the drain latency test, the L2
+       model's stability check in every run, and a fan-out query of
+       ``axi_wready`` on both synthesized netlists. Routed timing not run.
    * - A10
      - No fault in the two-cycle free check: a free is either taken or
        reported, never both, and a reset clears the check. ``free_drop_q``

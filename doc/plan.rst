@@ -47,7 +47,7 @@ Module                Job                                       Instances
 ``asp_commit``        Section queue, drain walk, ring pointers,  ``u_commit``
                       bursts, tag states, both tables
 ``asp_axi``           Edge register slices, write-data           ``u_axi``
-                      register, W FIFO, W port slice, quiesce
+                      register, W FIFO, W port entries, quiesce
 ``asp_refetch``       Request queue, AR issue, landing banks,    ``u_refetch``
                       free buffer, ``ras_*`` output
 ``asp_unpack_lane``   Decodes two lane streams                   ``u_refetch.lane[0..3].u_lane``
@@ -181,8 +181,8 @@ Edge   Register                                            Place
 4      AXI write-data register ``u_axi.word``, 4:1 over    north band
        the quads
 5      W FIFO entry                                        north band
-6      W port register (``axi_wvalid``, ``axi_wdata``),    north pins
-       when the port is not stalled
+6      W port entry (``axi_wvalid``, ``axi_wdata``), when  north pins
+       the port is not stalled
 ====== =================================================== ==================
 
 The requirement's AXI write-data register is ``u_axi.word``, the four 64-bit
@@ -191,7 +191,7 @@ FIFO. It is not the W port register. The requirement is at most 5 cycles
 from the read request to that register, and the pipeline takes 4. Every
 bank, the farthest one too, has the same latency. A beat whose AW has been
 presented and whose port is free reaches the W port register two edges
-later, at edge 6, so the register slice described below adds no cycle.
+later, at edge 6, so the two W port entries described below add no cycle.
 
 The slow corner budget of the SRAM stage is 1000 ps minus 30 ps of
 uncertainty, 240 ps of clock to output (218 ps plus the 10% derate for a
@@ -199,17 +199,35 @@ typical-only view) and the quad register's setup, which leaves about 700 ps
 for the wire from the bank's pin edge to its quad register and the 4:1
 selection.
 
-The W FIFO holds 8 beats. Behind it, a two-entry register slice takes the
-beats to the port: the W port register and one skid entry. A beat leaves the
-FIFO whenever the skid entry is empty, so the FIFO pointers, the burst
-counters and the credit all follow flops, and ``axi_wready`` reaches only the
-slice (the valid, last and strobe flops, the skid valid bit and the last
-select of the 256 data flops). When the port is not stalled, a beat goes
-straight from the FIFO into the port register.
+The W FIFO holds 8 beats. Behind it, two entries of 256 data bits, each with
+its own strobe and last bits, take turns as the W port register. A beat
+leaves the FIFO whenever one entry is free at the start of the cycle, and a
+write pointer puts it into the free entry. A free entry loads the FIFO head
+in every cycle, and only its valid bit says whether it took a beat. A read
+select flop picks the presented entry, and each port pin is driven from the
+two entries through one 2:1 select. Whether an entry is free comes from its
+valid flop, so the FIFO pointers, the burst counters, the credit and the entry flops
+follow flops only. ``axi_wready`` (with ``axi_wvalid``) reaches 7 flops: the
+two valid bits and the five copies of the read select, one for each 64-bit
+word of the data and one for the strobes, last and valid, so a data copy
+drives 64 select legs.
+
+For example, with both entries full and the port stalled, a handshake clears
+the presented entry's valid bit and moves the read select, so the other
+entry is presented in the next cycle. The freed entry takes the next beat
+from the FIFO in that cycle, and is presented once the other beat has been
+taken. When the port is not stalled, a
+beat therefore goes from the FIFO to the port in one edge, as through a port
+register, and the port sustains one beat per cycle.
+
+An entry's strobes follow the quiesce until the entry is presented. A beat
+that is presented when a quiesce starts keeps its strobes, and a beat that
+waits in the other entry is presented with zero strobes, like every later
+beat of the quiesce.
 
 A slot reserved at edge 0 comes back when its beat leaves the FIFO, about 7
 cycles later, so 8 slots sustain one beat per cycle. A stalled port holds at
-most two more beats in the slice, and those hold no FIFO slot.
+most two more beats in the port entries, and those hold no FIFO slot.
 
 Memories
 --------
@@ -536,7 +554,8 @@ edits alone legalized, hold survives the route, but setup does not yet:
 new cells find no free sites near their nets in the north band by the AXI
 ports, which the tree stage fills to 98%, and repair rounds on the updated
 route did not converge, so the stage runs one round. Whitespace kept for
-repair in the crowded bands, and a W port whose ``axi_wready`` drives a few flops rather than 256 data
-selects, are the open steps. Hold is repaired
+repair in the crowded bands is the open step. The W port no longer lets
+``axi_wready`` reach the 256 data flops (section Drain pipeline), but no
+placement or route has been run with it yet. Hold is repaired
 with delay cells only, which took the tree stage's hold cells from 12,345 to
 4,873 on the release placement.

@@ -36,6 +36,9 @@ min_resets     Resets at their minimum length, alone and together, over an
 registers      Reset values, strobes, W1C and every PSLVERR rule
 collisions     Bank and quad conflicts, uneven lane streams, section hand-over,
                a last section landing in one back-to-back R run
+w_port         W port entries: a 400-cycle WREADY stall, a 200-beat train with
+               WREADY high, WREADY alternating, a core reset with both
+               entries full
 ============== ===============================================================
 
 Every run also applies three rules that follow the tag and ring state the
@@ -54,18 +57,70 @@ No early admission             No W beat of a meshlet appears while an
                                behind an older unfreed chunk.
 W beats after a stall          After 40 cycles with WREADY low and at least
                                10 beats owed on accepted AWs, the next 10
-                               beats (port register, skid entry and the
+                               beats (the two W port entries and the
                                eight FIFO slots) follow with no gap on
                                ``axi_wvalid``.
 ============================== ==============================================
 
 The bench knows which meshlets must wait, but not when the block admits
 them, so the first two rules are bounds. The third rests on the design
-plan, section Drain pipeline, because the interface gives no W rate. A
-temporary probe of the W slice confirmed that each of the four stalls of
-``largest`` ends with the skid entry full and 8 beats in the FIFO. That
-probe is not part of the bench, because the mutant check simulates a
-flattened design in which these registers have no names.
+plan, section Drain pipeline, because the interface gives no W rate. On
+the register slice that the W port entries replaced, a temporary probe
+confirmed that each of the four stalls of ``largest`` ends with the skid
+entry full and 8 beats in the FIFO. The two entries hold as many beats as
+that slice did. The probe is not part of the bench, because the mutant
+check simulates a flattened design in which these registers have no names.
+
+The ``w_port`` run watches the W port from outside in four steps, on the
+``largest`` case and then six ``workload`` chunks:
+
+================================ ============================================
+Step                             Check
+================================ ============================================
+WREADY low for 400 cycles from   A beat is presented and at least 10 are
+the first beat                   owed at the end of the stall
+WREADY high for 200 beats        The first 10 beats (both entries and the
+                                 FIFO) follow with no gap, and the stall
+                                 counts for the rule above. The rest of the
+                                 train is counted only, because the drain
+                                 sets its rate.
+WREADY alternating for 400       A beat is presented in every cycle with
+cycles                           WREADY high
+Core reset after 40 cycles of    Exactly one beat with strobes (the
+WREADY low, WREADY low for 17    presented one) and at least one without
+more cycles                      during the reset
+================================ ============================================
+
+The bench checks every beat's data and ring position against the case in
+order, so a beat lost or sent twice fails there. The L2 model's stability
+rule (W must not drop or change while it waits for
+WREADY) holds in every run. With WREADY held high the whole time, the drain
+latency test checks that every beat reaches the W port at the first edge
+that its data and its AW allow.
+
+Each of these checks was seen to fail on a copy of the RTL with one fault,
+made outside the repository. The ``w_port`` run gave:
+
+================================== ==========================================
+Fault in the W port entries        Failures
+================================== ==========================================
+A beat enters only when both       Gap after 1 of the 10 buffered beats, and
+entries are free                   a longest run of 1 in the train (the drain
+                                   latency test finds 2,165 of 2,183 beats
+                                   late)
+A beat leaves the FIFO only every  Gap after 3 of the 10 buffered beats, 67
+third cycle                        WREADY cycles with no beat while WREADY
+                                   alternates
+A waiting entry keeps its strobes  2 beats with strobes during the core
+in a quiesce                       reset, and a strobed beat after the reset
+                                   was seen
+A take of entry 1 with both full   W beats out of order from beat 204 of the
+also clears entry 0                ``largest`` chunk
+Entry 0 loads while it waits for   W dropped or changed before it was
+WREADY                             accepted (L2 model), and wrong W data
+================================== ==========================================
+
+The same copy without a fault passes the run.
 
 The interface gives no cycle count for admission. So nothing checks that a
 meshlet waiting on a reclaimed tag is admitted no earlier than the second
@@ -137,9 +192,10 @@ its minimum length. The table lists the cases and the runs that cover them.
        times with B held back and twice with a W beat waiting for WREADY
        across the reset. In those two, WREADY is low for 40 cycles before
        the reset with a second beat owed, so the quiesce starts with beats in
-       both the W port register and the skid entry. The presented beat must
-       keep its data and strobes, and the rest of its burst, the skid beat
-       included, goes out with zero strobes.
+       both W port entries. The presented beat must keep its data and
+       strobes, and the rest of its burst, the beat in the other entry
+       included, goes out with zero strobes. ``w_port`` repeats the case and
+       counts the beats with and without strobes.
    * - Core reset with the ingress full
      - ``core_reset``
      - Three one-vector meshlets fill the ingress output, head and skid
@@ -193,7 +249,9 @@ Script                                   Checks
 ``scripts/idle_power/run.sh``            Idle over full-load power at SS and TT
 ``scripts/fourstate/run.sh``             No unknown control output after reset
 ``scripts/scan_shift/run.sh``            Shift through every scan chain
-``tests/drain_latency/run.sh``           Drain latency on the final netlist
+``tests/drain_latency/run.sh``           Drain latency on the final netlist,
+                                         and the W port edge of every beat on
+                                         the RTL
 ======================================== =====================================
 
 ``scripts/gate_reset/run.sh`` takes ``GATE_RESET_NETLIST`` (one or more
@@ -327,7 +385,7 @@ RTL after the review fixes) caught 30 of 30 mutants and 19 of 20 control
 mutants, 93.3% and 85.0% by the own bench alone, with lines at 99.38% and
 branches at 98.58%. Its one survivor is the W pop in a quiesce (mutant 109).
 
-A mutant of ``~slice_valid`` in ``u_axi.quiesce_done_q`` cannot be caught.
-The skid entry only holds a beat while the W port register holds one, so
-``~wvalid_q`` in the same term already covers it, and a copy of the RTL
-without that term passes every run.
+On that RTL a mutant of ``~slice_valid`` in ``u_axi.quiesce_done_q`` could
+not be caught, because ``~wvalid_q`` in the same term already covered it.
+With the W port entries the term tests both valid bits once, and holds no
+redundant part.

@@ -1,8 +1,9 @@
 // AXI4 manager on the north edge. The write-data register gathers each beat
 // from the four quad registers and the section header, and the beat then waits
-// in an eight-beat W FIFO until the AW of its burst has been presented, and
-// leaves through a two-entry register slice at the W port. On a
-// core reset alone the manager quiesces: it finishes every presented burst with
+// in an eight-beat W FIFO until the AW of its burst has been presented. It
+// leaves through two entries that take turns as the W port register, so
+// axi_wready moves only a read select and two valid bits. On a core reset
+// alone the manager quiesces: it finishes every presented burst with
 // zero-strobe beats and takes every owed B and R before it is reset itself.
 module asp_axi (
     input              clk,
@@ -73,13 +74,15 @@ module asp_axi (
     reg  [3:0]  awid_q;
     reg  [39:0] awaddr_q;
     reg  [7:0]  awlen_q;
-    reg         wvalid_q;
-    reg  [255:0] wdata_q;
-    reg  [31:0] wstrb_q;
-    reg         wlast_q;
-    reg         slice_valid;
-    reg  [255:0] slice_data;
-    reg         slice_last;
+    reg  [1:0]  w_valid;
+    reg         w_write_ptr;
+    reg  [4:0]  w_read_select;
+    reg  [255:0] w_data0;
+    reg  [255:0] w_data1;
+    reg  [31:0] w_strb0;
+    reg  [31:0] w_strb1;
+    reg         w_last0;
+    reg         w_last1;
     reg         arvalid_q;
     reg  [3:0]  arid_q;
     reg  [39:0] araddr_q;
@@ -122,9 +125,8 @@ module asp_axi (
     wire [3:0]   wfifo_used = wfifo_write_ptr - wfifo_read_ptr;
     wire [3:0]   wlen_head  = wlen_fifo[wlen_read_ptr];
     wire         w_owed     = (wlen_count != 5'd0);
-    wire         w_free     = ~wvalid_q | axi_wready;
     wire         w_beat     = w_owed & (quiesce | (wfifo_used != 4'd0));
-    wire         w_load     = ~slice_valid & w_beat;
+    wire         w_load     = ~(&w_valid) & w_beat;
     wire         w_pop      = w_load & ~quiesce;
     wire         w_end      = (wbeat == wlen_head);
     wire         aw_free    = ~awvalid_q & (awq_count != 2'd0);
@@ -210,7 +212,7 @@ module asp_axi (
         end
     end
 
-    // The read side follows the register slice, so it sits on the free clock
+    // The read side follows the W port entries, so it sits on the free clock
     // with the port registers. Each 64-bit word of the head has its own one-hot
     // copy of the read pointer, so no select bit drives more than 64
     // multiplexer legs.
@@ -313,7 +315,7 @@ module asp_axi (
     assign ar_ready = ~arq_count[1];
 
     // Bursts presented on AW whose W beats are still owed. The counters follow
-    // the register slice, so they sit on the free clock.
+    // the W port entries, so they sit on the free clock.
     always @(posedge interior_clk) begin
         if (rst) begin
             wlen_write_ptr <= 4'd0;
@@ -361,7 +363,7 @@ module asp_axi (
         end else begin
             b_owed <= b_owed + {5'd0, aw_load} - {5'd0, bvalid_q};
             r_owed <= r_owed + (ar_load ? {6'd0, arq_head[43:40]} + 10'd1 : 10'd0) - {9'd0, rvalid_q};
-            quiesce_done_q <= quiesce & ~awvalid_q & ~w_owed & ~slice_valid & ~wvalid_q & (b_owed == 6'd0)
+            quiesce_done_q <= quiesce & ~awvalid_q & ~w_owed & (w_valid == 2'b00) & (b_owed == 6'd0)
                             & ~arvalid_q & (r_owed == 10'd0) & ~bvalid_q & ~rvalid_q;
         end
     end
@@ -398,57 +400,82 @@ module asp_axi (
         end
     end
 
-    // W register slice
-    // A beat leaves the W FIFO whenever the skid entry is empty, so the FIFO
-    // pointers, the burst counters and the credit follow flops only, and
-    // axi_wready reaches just the port registers and the skid valid bit. The
-    // skid data loads in every cycle in which the entry is empty, and only its
-    // valid bit decides whether it holds a beat.
-    (* keep *) wire [255:0] w_next_data = slice_valid ? slice_data : wfifo_head;
-    wire         w_next_last = slice_valid ? slice_last : w_end;
+    // W port
+    // Two entries take turns as the port register. A beat enters whichever
+    // entry is free at the start of the cycle, so axi_wready reaches only the
+    // valid bits and the read select, and none of the entry flops.
+    wire w_read_ptr = w_read_select[4];
+    wire w_take     = axi_wvalid & axi_wready;
 
     always @(posedge clk) begin
         if (rst) begin
-            slice_valid <= 1'b0;
-        end else if (slice_valid) begin
-            slice_valid <= ~w_free;
+            w_valid       <= 2'b00;
+            w_write_ptr   <= 1'b0;
+            w_read_select <= 5'd0;
         end else begin
-            slice_valid <= w_load & ~w_free;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (~slice_valid) begin
-            slice_data <= wfifo_head;
-            slice_last <= w_end;
-        end
-    end
-
-    // W port. A beat that is already presented keeps its strobes, and every
-    // beat presented during a quiesce has zero strobes, the skid beat included.
-    always @(posedge clk) begin
-        if (rst) begin
-            wvalid_q <= 1'b0;
-            wstrb_q  <= 32'd0;
-            wlast_q  <= 1'b0;
-        end else if (w_free) begin
-            wvalid_q <= slice_valid | w_load;
-            if (slice_valid | w_load) begin
-                wstrb_q <= {32{~quiesce}};
-                wlast_q <= w_next_last;
+            if (w_load) begin
+                w_write_ptr <= ~w_write_ptr;
+            end
+            w_valid[0] <= (w_valid[0] & ~(w_take & ~w_read_ptr)) | (w_load & ~w_write_ptr);
+            w_valid[1] <= (w_valid[1] & ~(w_take & w_read_ptr)) | (w_load & w_write_ptr);
+            if (w_take) begin
+                w_read_select <= ~w_read_select;
             end
         end
     end
 
-    // The W data register stays on the free clock with the other port
-    // registers, so it loads through multiplexers. axi_wready drives only the
-    // last select, between the next beat and the presented one, and the keep
-    // attributes hold the two inputs of that select apart in synthesis.
-    (* keep *) wire [255:0] w_kept_data = wvalid_q ? wdata_q : w_next_data;
+    // A free entry loads the FIFO head in every cycle, and only its valid bit
+    // says whether it took a beat.
+    always @(posedge clk) begin
+        if (~w_valid[0]) begin
+            w_data0 <= wfifo_head;
+        end
+        if (~w_valid[1]) begin
+            w_data1 <= wfifo_head;
+        end
+    end
+
+    // An entry's strobes follow the quiesce until the entry is presented, so a
+    // presented beat keeps its strobes and every beat presented during a
+    // quiesce has none.
+    always @(posedge clk) begin
+        if (rst) begin
+            w_strb0 <= 32'd0;
+            w_strb1 <= 32'd0;
+        end else begin
+            if (~w_valid[0] | w_read_ptr) begin
+                w_strb0 <= {32{~quiesce}};
+            end
+            if (~w_valid[1] | ~w_read_ptr) begin
+                w_strb1 <= {32{~quiesce}};
+            end
+        end
+    end
 
     always @(posedge clk) begin
-        wdata_q <= axi_wready ? w_next_data : w_kept_data;
+        if (rst) begin
+            w_last0 <= 1'b0;
+            w_last1 <= 1'b0;
+        end else begin
+            if (~w_valid[0]) begin
+                w_last0 <= w_end;
+            end
+            if (~w_valid[1]) begin
+                w_last1 <= w_end;
+            end
+        end
     end
+
+    // Presented entry. Each 64-bit word has its own copy of the read select.
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : port_word
+            assign axi_wdata[64 * i +: 64] = w_read_select[i] ? w_data1[64 * i +: 64] : w_data0[64 * i +: 64];
+        end
+    endgenerate
+
+    assign axi_wvalid = w_read_ptr ? w_valid[1] : w_valid[0];
+    assign axi_wstrb  = w_read_ptr ? w_strb1 : w_strb0;
+    assign axi_wlast  = w_read_ptr ? w_last1 : w_last0;
 
     // AR port
     always @(posedge clk) begin
@@ -508,10 +535,6 @@ module asp_axi (
     assign axi_awid    = awid_q;
     assign axi_awaddr  = awaddr_q;
     assign axi_awlen   = awlen_q;
-    assign axi_wvalid  = wvalid_q;
-    assign axi_wdata   = wdata_q;
-    assign axi_wstrb   = wstrb_q;
-    assign axi_wlast   = wlast_q;
     assign axi_arvalid = arvalid_q;
     assign axi_arid    = arid_q;
     assign axi_araddr  = araddr_q;

@@ -16,6 +16,7 @@ module asp_tb_l2_memory #(
 
     input  logic [7:0]   aw_ready_pct,
     input  logic [7:0]   w_ready_pct,
+    input  logic         w_ready_toggle,
     input  logic [7:0]   ar_ready_pct,
     input  logic [7:0]   r_valid_pct,
     input  logic         r_back_to_back,
@@ -409,9 +410,9 @@ module asp_tb_l2_memory #(
                 end
             end
 
-            // ready choices for the next cycle
+            // ready choices for the next cycle, WREADY optionally alternating
             axi_awready <= chance(aw_ready_pct);
-            axi_wready <= aw_address_queue.size() > 0 && chance(w_ready_pct);
+            axi_wready <= aw_address_queue.size() > 0 && (w_ready_toggle ? !axi_wready : chance(w_ready_pct));
             axi_arready <= chance(ar_ready_pct);
 
             // amounts still owed to or by the block

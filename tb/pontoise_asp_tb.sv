@@ -119,6 +119,7 @@ module pontoise_asp_tb;
     logic         zero_strobe_ok = 1'b0;
     logic [7:0]   aw_ready_pct = 100;
     logic [7:0]   w_ready_pct = 100;
+    logic         w_ready_toggle = 1'b0;
     logic [7:0]   ar_ready_pct = 100;
     logic [7:0]   r_valid_pct = 100;
     logic         r_back_to_back = 1'b0;
@@ -166,6 +167,7 @@ module pontoise_asp_tb;
         .zero_strobe_ok   (zero_strobe_ok),
         .aw_ready_pct     (aw_ready_pct),
         .w_ready_pct      (w_ready_pct),
+        .w_ready_toggle   (w_ready_toggle),
         .ar_ready_pct     (ar_ready_pct),
         .r_valid_pct      (r_valid_pct),
         .r_back_to_back   (r_back_to_back),
@@ -1200,6 +1202,47 @@ module pontoise_asp_tb;
             end
         end
     end
+
+    // W port watch of the w_port run. While w_watch is set it counts the
+    // beats, the cycles with WREADY high and no beat, and the longest run of
+    // back-to-back beats. During a core reset it counts the beats taken with
+    // and without strobes.
+    logic w_watch = 1'b0;
+    int   w_watch_beats = 0;
+    int   w_watch_idle = 0;
+    int   w_watch_run = 0;
+    int   w_watch_longest = 0;
+    int   w_reset_strobed = 0;
+    int   w_reset_zero = 0;
+
+    always @(posedge clk) begin
+        if (w_watch) begin
+            if (axi_wvalid && axi_wready) begin
+                w_watch_beats <= w_watch_beats + 1;
+                w_watch_run <= w_watch_run + 1;
+                if (w_watch_run + 1 > w_watch_longest)
+                    w_watch_longest <= w_watch_run + 1;
+                if (core_hold && axi_wstrb != '0)
+                    w_reset_strobed <= w_reset_strobed + 1;
+                if (core_hold && axi_wstrb == '0)
+                    w_reset_zero <= w_reset_zero + 1;
+            end else begin
+                w_watch_run <= 0;
+            end
+            if (axi_wready && !axi_wvalid)
+                w_watch_idle <= w_watch_idle + 1;
+        end
+    end
+
+    task automatic w_watch_start();
+        w_watch_beats = 0;
+        w_watch_idle = 0;
+        w_watch_run = 0;
+        w_watch_longest = 0;
+        w_reset_strobed = 0;
+        w_reset_zero = 0;
+        w_watch = 1'b1;
+    endtask
 
     //--------------------------------------------------------------------
     // Rasterizer model: refetch each committed chunk in order, then free it
@@ -2858,6 +2901,117 @@ module pontoise_asp_tb;
         check_drained();
     endtask
 
+    // W port: a long WREADY stall, a train with WREADY held high, WREADY
+    // alternating every cycle, and a core reset while a beat is presented and
+    // a second one waits behind it.
+    localparam int W_LONG_STALL = 400;
+    localparam int W_TRAIN = 200;
+    localparam int W_TOGGLE_CYCLES = 400;
+
+    task automatic run_w_port();
+        int start_count;
+        longint start;
+        longint train_cycles;
+        int stalls_before;
+        load_case("largest");
+        load_case("workload");
+        power_up_reset(1'b0);
+        fabric_settings(100, 100, 100, 100, 20, 20, 20, 20);
+        program_ring(BASE_A, MIN_PAGES);
+        auto_settings(1, 100, 2);
+        void'(send_case("largest"));
+        ing_stop = send_list.size();
+
+        // Long stall from the first beat on. The two port entries and the
+        // eight FIFO slots fill, and the staging store backs up behind them.
+        start = cycle;
+        while (w_count == 0 && cycle < start + 20000)
+            @(posedge clk);
+        w_ready_pct <= 8'd0;
+        wait_cycles(W_LONG_STALL);
+        if (!axi_wvalid || w_owed < W_BUFFERED)
+            fail($sformatf("after a stall of %0d cycles axi_wvalid is %0d with %0d beats owed", W_LONG_STALL,
+                           axi_wvalid, w_owed));
+
+        // Train with WREADY held high. The beats held in the two port
+        // entries and the FIFO must follow each other with no gap. The drain
+        // sets the rate after them, so the rest of the train is counted only.
+        @(negedge clk);
+        w_ready_pct <= 8'd100;
+        stalls_before = w_full_stalls;
+        w_watch_start();
+        start = cycle;
+        while (w_watch_beats < W_TRAIN && cycle < start + 4 * W_TRAIN)
+            @(posedge clk);
+        w_watch = 1'b0;
+        train_cycles = cycle - start;
+        $display("w_port: %0d beats in %0d cycles after a %0d-cycle stall, longest back-to-back run %0d, %0d cycles with WREADY and no beat",
+                 w_watch_beats, train_cycles, W_LONG_STALL, w_watch_longest, w_watch_idle);
+        if (w_watch_beats < W_TRAIN || w_watch_longest < W_BUFFERED || w_full_stalls != stalls_before + 1)
+            fail($sformatf("W train after a long stall: %0d beats, longest back-to-back run %0d, expected at least %0d",
+                           w_watch_beats, w_watch_longest, W_BUFFERED));
+
+        // WREADY alternating: the port presents a beat in every WREADY cycle
+        w_ready_toggle <= 1'b1;
+        wait_cycles(4);
+        w_watch_start();
+        wait_cycles(W_TOGGLE_CYCLES);
+        w_watch = 1'b0;
+        w_ready_toggle <= 1'b0;
+        $display("w_port: %0d beats in %0d cycles with WREADY alternating, %0d WREADY cycles with no beat",
+                 w_watch_beats, W_TOGGLE_CYCLES, w_watch_idle);
+        if (w_watch_idle != 0 || w_watch_beats < W_TOGGLE_CYCLES / 2 - 1)
+            fail($sformatf("WREADY alternating: %0d beats in %0d cycles, %0d WREADY cycles with no beat",
+                           w_watch_beats, W_TOGGLE_CYCLES, w_watch_idle));
+
+        fabric_settings(100, 60, 100, 100, 20, 20, 20, 20);
+        wait_all_done(300000);
+        check_drained();
+
+        // Core reset with a beat presented and a second one in the other
+        // entry. WREADY stays low into the quiesce, so the presented beat is
+        // the only one with strobes and every later beat has none.
+        for (int number = 0; number < 6; number++)
+            void'(send(case_chunk("workload", number)));
+        ing_stop = send_list.size();
+        start = cycle;
+        start_count = w_count;
+        while (w_count < start_count + 20 && cycle < start + 20000)
+            @(posedge clk);
+        w_ready_pct <= 8'd0;
+        wait_cycles(W_FILL_CYCLES);
+        if (!axi_wvalid || w_owed < 2)
+            fail($sformatf("no second W beat waits before the core reset (axi_wvalid %0d, %0d owed)", axi_wvalid,
+                           w_owed));
+        w_watch_start();
+        fork
+            core_reset(reset_min_ns, 1'b0);
+            begin
+                wait (!rst_n);
+                wait_cycles(GRACE + 12);
+                w_ready_pct <= 8'd100;
+            end
+        join
+        wait_core_ready();
+        ing_enable = 1'b1;
+        request_enable = 1'b1;
+        free_enable = 1'b1;
+        w_watch = 1'b0;
+        $display("w_port: core reset with both W entries full, %0d beat with strobes and %0d without",
+                 w_reset_strobed, w_reset_zero);
+        if (w_reset_strobed != 1 || w_reset_zero < 1)
+            fail($sformatf("core reset with both W entries full: %0d beats with strobes and %0d without, expected 1 and at least 1",
+                           w_reset_strobed, w_reset_zero));
+        apb_write(IRQ_STATUS, 32'hFFFF_FFFF);
+        program_ring(BASE_B, 128);
+        auto_settings(1, 100, 2);
+        for (int number = 6; number < 10; number++)
+            void'(send(case_chunk("workload", number)));
+        ing_stop = send_list.size();
+        wait_all_done(100000);
+        check_drained();
+    endtask
+
     //--------------------------------------------------------------------
     // Main
     //--------------------------------------------------------------------
@@ -2889,6 +3043,7 @@ module pontoise_asp_tb;
             "min_resets": run_min_resets();
             "registers":  run_registers();
             "collisions": run_collisions();
+            "w_port":     run_w_port();
             default:      fail({"unknown test ", test_name});
         endcase
         finish_run();

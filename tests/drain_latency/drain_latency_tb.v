@@ -362,6 +362,72 @@ module drain_latency_tb;
         source_armed = dut.u_axi.wd_src;
     end
 
+    // W port edge of every beat. With WREADY high the port never stalls, so
+    // a beat must reach the W port register at the first edge that three
+    // things allow: two edges after the write-data register (edge 6), one
+    // edge after its AW was presented, and one edge after the beat before it.
+    integer push_edge   [0:MAX_BEATS-1];
+    integer burst_edge  [0:MAX_BEATS-1];
+    integer burst_first [0:MAX_BEATS];
+    integer push_count  = 0;
+    integer burst_count = 0;
+    integer port_count  = 0;
+    integer port_burst  = 0;
+    integer port_edge   = 0;
+    integer port_early  = 0;
+    integer port_late   = 0;
+    integer port_min    = 1 << 30;
+    integer port_max    = 0;
+    integer earliest;
+    initial burst_first[0] = 0;
+
+    always @(negedge clk) begin
+        if (measuring) begin
+            if (dut.u_axi.gather_full === 1'b1 && push_count < MAX_BEATS) begin
+                push_edge[push_count] = edge_count;
+                push_count = push_count + 1;
+            end
+            if (axi_awvalid === 1'b1 && burst_count < MAX_BEATS) begin
+                burst_edge[burst_count] = edge_count;
+                burst_first[burst_count + 1] = burst_first[burst_count] + axi_awlen + 1;
+                burst_count = burst_count + 1;
+            end
+            if (axi_wvalid === 1'b1) begin
+                while (port_burst < burst_count && port_count >= burst_first[port_burst + 1]) begin
+                    port_burst = port_burst + 1;
+                end
+                if (port_count >= push_count || port_burst >= burst_count) begin
+                    port_early = port_early + 1;
+                end else begin
+                    earliest = push_edge[port_count] + 2;
+                    if (burst_edge[port_burst] + 1 > earliest) begin
+                        earliest = burst_edge[port_burst] + 1;
+                    end
+                    if (port_count > 0 && port_edge + 1 > earliest) begin
+                        earliest = port_edge + 1;
+                    end
+                    if (edge_count < earliest) begin
+                        port_early = port_early + 1;
+                    end else if (edge_count > earliest) begin
+                        if (port_late < 5) begin
+                            $display("FAIL: W beat %0d reached the port at edge %0d, it could at edge %0d",
+                                     port_count, edge_count, earliest);
+                        end
+                        port_late = port_late + 1;
+                    end
+                    if (edge_count - push_edge[port_count] < port_min) begin
+                        port_min = edge_count - push_edge[port_count];
+                    end
+                    if (edge_count - push_edge[port_count] > port_max) begin
+                        port_max = edge_count - push_edge[port_count];
+                    end
+                end
+                port_edge = edge_count;
+                port_count = port_count + 1;
+            end
+        end
+    end
+
     // Run
     integer passed = 0;
     integer failed = 0;
@@ -475,6 +541,14 @@ module drain_latency_tb;
                     passed = passed + 1;
                 end
             end
+        end
+        $display("W port: %0d beats, %0d to %0d edges after the write-data register, %0d late, %0d before the data or AW",
+                 port_count, port_min, port_max, port_late, port_early);
+        if (port_count != beat_total || port_late != 0 || port_early != 0 || port_min != 2) begin
+            $display("FAIL: the W port register is not reached at the first edge that the beat and its AW allow");
+            failed = failed + 1;
+        end else begin
+            passed = passed + 1;
         end
         if (errors == 0) begin
             passed = passed + 1;
