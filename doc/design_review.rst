@@ -376,8 +376,8 @@ marks a test that the testbench still has to add.
        and none of the 512 data flops. On the ORFS synthesis of commit
        929092b it reached 260 flops (``wdata_q``, the valid, strobe and last
        flops and the skid valid bit). Each port pin is driven from the two
-       entries through one 2:1 select. The change has not yet been read by
-       a reviewer who did not write it.
+       entries through one 2:1 select. A reviewer who had not written the
+       change then read it (section W port entries).
      - ``w_port``, the W port check of the drain latency test, the L2
        model's stability check in every run, and a fan-out query of
        ``axi_wready`` on both synthesized netlists. Routed timing not run.
@@ -432,3 +432,56 @@ marks a test that the testbench still has to add.
        The mutants wait for the bench change of A4, and the idle power
        check for a placed design.
      - Run record, section Review fixes
+
+W port entries
+--------------
+
+The two W port entries of A9 were read by a reviewer who had not written
+them, with the requirements, the design plan and the interface
+specification, against the AXI rules for the W channel, the quiesce and the
+resets. The reviewer proved by k-induction (depth 10, on a copy with the
+word and FIFO gates turned into clock enables) that WVALID, WDATA, WSTRB and
+WLAST hold while the port is stalled, that no beat enters a full entry and
+that the strobes are all ones or all zeros, and ran a random bench of
+800,000 cycles in three seeds with no error. The one fault found is fixed
+in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A free entry loaded its last bit from the W length FIFO in every
+       cycle. That FIFO has no reset, so ``axi_wlast`` was unknown from the
+       first cycle after a power-up reset (four-state check: 14 passed,
+       1 failed).
+     - major
+     - The last bits load ``w_owed & w_end``, so they stay known while no
+       burst is owed. A beat loads only while a burst is owed, so no beat
+       changes.
+     - Four-state check (15 passed), bench (16 of 16)
+   * - W2
+     - The outputs now pass through the 2:1 select. On the synthesized
+       netlist with ideal clocks and no wires, the latest ``axi_wdata``
+       arrival went from 126.1 to 227.2 ps, while the ``axi_wready`` input
+       slack went from 220.8 to 287.1 ps.
+     - minor
+     - None in the RTL. The 55% budget leaves room for both.
+     - Global-route stage (output slack and port-register spread), not run
+   * - W3
+     - Synthesis keeps one strobe flop per entry, so one select drives all
+       32 ``axi_wstrb`` pins (as ``wstrb_q`` did before).
+     - note
+     - None. The design rule repair buffers the net.
+     - Slew report of the placed design
+   * - W4
+     - The five read-select copies hold the same value.
+     - no fault
+     - Each copy's next state depends on its own output, so synthesis keeps
+       them apart, and the proof shows they stay equal after reset.
+     - Synthesized netlist (5 flops), proof above

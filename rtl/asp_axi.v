@@ -458,10 +458,10 @@ module asp_axi (
             w_last1 <= 1'b0;
         end else begin
             if (~w_valid[0]) begin
-                w_last0 <= w_end;
+                w_last0 <= w_owed & w_end;
             end
             if (~w_valid[1]) begin
-                w_last1 <= w_end;
+                w_last1 <= w_owed & w_end;
             end
         end
     end
