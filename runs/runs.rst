@@ -488,3 +488,53 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 34,325
      - ``grt_incremental.rst``
+   * - north row lowered 10.8 um for an AXI band (scratch)
+     - 4
+     - clock tree
+     - -364.4
+     - -40.76
+     - -19.0
+     - \-
+     - \-
+     - 34,526
+     - ``w_port_and_north_band.rst``
+   * - north band 10.8 um, W and R data pins interleaved (scratch)
+     - 4
+     - global route, stopped in overflow
+     - -98.5 (tree)
+     - -2.30 (tree)
+     - -11.2 (tree)
+     - 23,762 edges (one pass)
+     - \-
+     - 34,413
+     - ``w_port_and_north_band.rst``
+   * - north band 15.12 um, data pins interleaved (scratch)
+     - 4
+     - global route, stopped in overflow
+     - -59.4 (tree)
+     - -1.43 (tree)
+     - -4.6 (tree)
+     - not cleared after 30 passes
+     - \-
+     - 34,437
+     - ``w_port_and_north_band.rst``
+   * - W port entries, north band 15.12 um (scratch)
+     - 4
+     - clock tree
+     - -34.4
+     - -0.07
+     - -14.9
+     - \-
+     - \-
+     - 34,584
+     - ``w_port_and_north_band.rst``
+   * - W port entries, floorplan unchanged (scratch)
+     - 4
+     - global route with repairs
+     - +0.7
+     - 0.00
+     - +10.0
+     - 0
+     - \-
+     - 34,686
+     - ``w_port_and_north_band.rst``
