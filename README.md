@@ -9,82 +9,39 @@ a meshlet by tag through four landing banks and four unpack lanes, and frees it
 when done. APB on its own clock configures the ring. The block targets ASAP7
 at 1.0 GHz, flat, with 22 SRAM macros.
 
-![Final layout](runs/release_1_0.png)
+![Final layout](runs/release_1_1.png)
 
-The picture is the final layout of release 1.0, described in
-`runs/release_1_0.rst`.
+The picture is the final layout of release 1.1, described in
+`runs/release_1_1.rst`.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`) is not signed off.** Its release run, a
+**Release 1.1 (tag `v1.1`) is not signed off.** Its release run, a
 `make -k signoff THREADS=8` in a clean clone beside a copy of the lock, ended
-in `SIGNOFF FAIL`: 20 checks passed; rtl and ir failed, and routing, drc,
-lvs, slack, clocks and electrical are open (`runs/release_1_0.rst`,
-`runs/signoff.csv`). The layout comes from the flow of commit 9d594a3; the
-run was resumed across session stops and pulled to newer commits on the way,
-as its record says, and every stage reran where its inputs changed.
+in `SIGNOFF FAIL`: 24 checks passed, drc failed, and slack, clocks and
+electrical are open (`runs/release_1_1.rst`, `runs/signoff.csv`). The layout
+is built from the RTL and flow of commit e898b35, before the W port change.
 
-* Closed in this run: IR drop (2.23% on VDD and 2.24% on VSS against 3%;
-  the check fails only because the open row for ir still stood in the run,
-  and the row is now removed), clock-pin slew (59.98 ps at TT against
-  60 ps), lock, bench, coverage, mutants, equivalence with the synthesized
-  netlist, gate-level simulation, crossings, grid, power, macros and the
-  constraint checks.
-* Open: setup misses by 30.3 ps at SS on six AXI read-data inputs; hold
-  misses by 76.5 ps at FF on 452 endpoints, which clock skew sets; the port
-  registers reach 101.1 ps from the mean clock arrival against 50 ps; 988
-  pins exceed the slew limit at SS. The ECO stage swaps threshold voltages
-  only, because an ECO that added cells and routed the block again did not
-  converge (`runs/eco_reroute.rst`), so these need repair before the route.
-* Open in release 1.0, closed since: routing, drc and lvs failed on
-  Min_Area and corner-spacing markers and 25 M2 wires missing from the GDS.
-  The route itself had no markers; the ECO stage wrote its database after
-  extracting parasitics, which drops the router's patch wires. Commit
-  d0b4ccf, after the release, extracts in a session of its own. With it the
-  ECO, final stage and sign-off ran again on the release clone's kept
-  route, and every routing, drc and lvs item passed (`runs/eco_patch_fix.rst`;
-  not a release run). Those rows and the ir row are removed from
-  `signoff/pending`.
-* Failed: the rtl check finds 40 outputs and 2,690 registers' next states
-  that differ from the RTL, while the equivalence with the synthesized
-  netlist and the gate-level simulation pass. The synthesized netlist alone
-  fails the same way: synthesis merged registers with equal next states and
-  recoded three state machines. Synthesis now keeps every register apart,
-  and its netlist passes the check (run record "Registers kept one to one
-  with the RTL in synthesis"). The layout has not been rebuilt from it.
-* Own checks: the idle ratio is **15.38% at SS** against 15% (13.26% at TT),
-  over the limit; drain latency, scan shift, four-state, random-start reset,
-  utilization, SLVT share and the hand-off views pass.
-* Since release 1.0, and not yet through a route or a sign-off run
-  (`runs/tree_and_grt_repair.rst`): the clock ports sit in the middle of the
-  south edge, gates with more than 160 registers are cloned at placement,
-  hold is repaired with delay cells only, and design rules, setup and hold
-  are repaired again on global-route wires. On the release
-  placement the tree's mean insertion fell from 505 to 484 ps and its skew
-  from 175 to 161 ps at SS, and the tree stage's hold cells from 12,345 to
-  4,873. Repair on the trial route took setup from -133.5 to +3.4 ps and
-  hold from -117.7 to -2.9 ps (estimated), but with hold repaired by plain
-  buffers the fresh global route after it overflowed in the north corners;
-  with delay cells the trial route needed 8 to 10 extra passes instead of
-  19. The ingress output gate no longer clocks its register through the
-  idle window (0.26 mW of clock buffers and 278 flops at SS on release 1.0).
-  On the new synthesis the trial global route first overflowed in the west
-  band, which the placement had packed to 71%. The placer's routability
-  passes now see the route's layer adjustments, and the trial route then
-  ended with no overflow after 9 extra passes. The repairs met their
-  margins on the trial's wires (setup +1.7 ps, hold +10.0 ps, no slew
-  violation), but the fresh global route after them routed the clock nets
-  differently and read setup -152.8 ps and hold -24.0 ps. The global-route
-  stage now holds the repairs and keeps its own route: it legalizes only
-  new and resized cells and brings the route up to date incrementally
-  (`runs/grt_incremental.rst`). Hold then survives the route (+7.7 ps), but
-  setup reads -288.3 ps, because new cells find no free sites near their
-  nets in the north band by the AXI ports (cells fill up to 98% of it) and
-  land up to 55 um away. Further repair rounds on the updated route did not
-  converge (-121.8, -61.1 and -295.6 ps), so the stage runs one round, and the `u_axi.wdata_q` registers, whose 256 next-beat selects
-  `axi_wready` drives, trade setup and hold from round to round. No route
-  of the new synthesis has run.
-  CI passed on a fresh clone of commit a95a4ea in 913 s.
+* Passed, newly against release 1.0: rtl, lvs and routing; the idle ratio
+  is 14.57% at SS against 15%.
+* Open: setup misses by 113.7 ps at SS (139 endpoints), mostly on the AXI
+  read-data inputs behind hold cells placed far from the pins and on
+  `axi_wready` into the 256 W data selects; hold misses by 7.6 ps at FF
+  (9 endpoints); the port registers reach 58.5 ps from the mean against
+  50 ps and the clock-pin slew is 92.0 ps at TT against 60 ps on 15 pins;
+  60 pins exceed the slew limit at SS and one its capacitance limit.
+* Failed: 18 M4.W.5 markers at the pin edge of the offset table, on the
+  windows that the deck drew; not traced yet.
+* Since the release (not yet routed): the W port now takes beats into two
+  entries that take turns as the port register, so `axi_wready` reaches 7
+  flops instead of 260. On its synthesis the global-route stage meets setup
+  (+0.7 ps) and hold (+10.0 ps) after its incremental route, with no
+  overflow, no slew violation and the port registers within 37.3 ps
+  (`runs/w_port_and_north_band.rst`). A band for the AXI edge logic above
+  the north bank row, and interleaved data pins, were tried there and made
+  things worse.
+* CI passed on a fresh clone of commit b4dbeb0 in 1,629 s, niced beside
+  the release sign-off and two flow runs.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
@@ -94,29 +51,31 @@ outline.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 | release 1.0 run |
-| Bench runs passing | all | 15 of 15 items | release 1.0 run |
-| Line and branch coverage | 90% and 90% | 99.38% and 98.58% | release 1.0 run |
+| Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 | release 1.1 run |
+| Bench runs passing | all | 15 of 15 items | release 1.1 run |
+| Line and branch coverage | 90% and 90% | pass (3 of 3 items) | release 1.1 run |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 (93.3% and 85.0% by the own bench alone), one survivor listed below | release 1.0 run |
-| Drain access, every bank | at most 5 cycles | 4 register stages on the final netlist, 4 cycles on every read in the RTL | release 1.0 run, `tests/drain_latency/run.sh` |
+| Drain access, every bank | at most 5 cycles | 4 register stages on the final netlist, 4 cycles on every read in the RTL | release 1.1 run, `tests/drain_latency/run.sh` |
 | Cells | at most 144,000 | 105,060 by the sign-off count (buffers and ties aside); 117,510 synthesized | release 1.0 run |
-| Utilization at the outline | 54% | 54.46% | release 1.0 run, `scripts/check_utilization.tcl` |
-| Setup, slow corner | no negative slack | **-30.3 ps**, 6 endpoints, -50.7 ps in all | release 1.0 run |
-| Setup, typical and fast corners | no negative slack | pass | release 1.0 run |
-| Hold, every corner | no negative slack | **-76.5 ps at FF** (452 endpoints), -62.4 ps at TT, -43.3 ps at SS, func and shift alike | release 1.0 run |
-| Scan shift through every chain | all 16 | 16 of 16 on the final netlist | release 1.0 run, `scripts/scan_shift/run.sh` |
-| Reset from a random start | clean idle | pass from all ones and three seeds, synthesized and final netlist | release 1.0 run, `scripts/gate_reset/run.sh` |
-| Idle ratio at SS | at most 15% | **15.38%** (13.26% at TT) | release 1.0 run, `scripts/idle_power/run.sh` at bcb0d1a |
-| SLVT share | at most 25% | 0.44% | release 1.0 run, `scripts/check_slvt.tcl` |
+| Utilization at the outline | 54% | 54.48% | release 1.1 run, `scripts/check_utilization.tcl` |
+| Setup, slow corner | no negative slack | **-113.7 ps**, 139 endpoints, -2.23 ns in all | release 1.1 run |
+| Setup, typical and fast corners | no negative slack | pass | release 1.1 run |
+| Hold, every corner | no negative slack | **-7.6 ps at FF** (9 endpoints), func and shift alike | release 1.1 run |
+| Scan shift through every chain | all 16 | 16 of 16 on the final netlist | release 1.1 run, `scripts/scan_shift/run.sh` |
+| Reset from a random start | clean idle | pass from all ones and three seeds, synthesized and final netlist | release 1.1 run, `scripts/gate_reset/run.sh` |
+| Idle ratio at SS | at most 15% | 14.57% (12.53% at TT) | release 1.1 run, `scripts/idle_power/run.sh` |
+| SLVT share | at most 25% | 0.54% | release 1.1 run, `scripts/check_slvt.tcl` |
 | Power, func workload | | 90.0 mW at TT | release 1.0 run |
-| Static IR drop | 3% | VDD 2.23%, VSS 2.24% | release 1.0 run |
-| Clock-pin slew, typical | 60 ps | 59.98 ps | release 1.0 run |
-| Port registers from their mean | 50 ps | **101.1 ps** at SS, 86 of 1,357 over | release 1.0 run |
-| Slew at the slow corner | 320 ps | **988 pins over**, worst 516.4 ps; 5 ports meet logic with no buffer | release 1.0 run |
-| DRC, LVS, routing | none | **7 of 9 drc items fail** (V1.M2.EN.2 40,591 and others) and 25 M2 wires missing from the GDS; routing has no opens but Min_Area and corner-spacing markers (32,200 Min_Area on M2) | release 1.0 run |
-| RTL against the final netlist | equal | **40 outputs and 2,690 registers differ** | release 1.0 run |
+| Static IR drop | 3% | VDD 16.5 mV, VSS 15.9 mV (2.4% and 2.3%) | release 1.1 run |
+| Clock-pin slew, typical | 60 ps | **92.0 ps**, 15 pins over | release 1.1 run |
+| Port registers from their mean | 50 ps | **58.5 ps** at SS, 75 of 1,356 over | release 1.1 run |
+| Slew at the slow corner | 320 ps | **60 pins over**, worst 611.4 ps; one pin over its capacitance limit | release 1.1 run |
+| DRC, LVS, routing | none | **18 M4.W.5 markers** at the offset table's pin edge; lvs and routing pass | release 1.1 run |
+| RTL against the final netlist | equal | pass (7 of 7 items) | release 1.1 run |
 
-Every figure in the table is from the release 1.0 run. The one surviving
+Rows marked release 1.1 are from that run (`runs/release_1_1.rst`). The
+rows marked release 1.0 give that run's figures; in the release 1.1 run
+the mutants and size checks passed, but their figures were not read here. The one surviving
 mutant lets the W FIFO pop during a quiesce. It changes only the data of
 zero-strobe beats, which the interface specification leaves free, and the
 mutant check keeps no internal name that a check could watch. The
