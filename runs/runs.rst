@@ -538,3 +538,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 34,686
      - ``w_port_and_north_band.rst``
+   * - release 1.1 run from a clean clone, commit e898b35
+     - 4
+     - GDS, complete sign-off run of both modes
+     - -113.7
+     - -2.23
+     - -7.6
+     - 0
+     - 18 M4.W.5 markers (drc); 0 router markers
+     - 61,703 (die)
+     - ``release_1_1.rst``
