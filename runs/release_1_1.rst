@@ -103,10 +103,14 @@ Diagnosis, as far as it went:
   and on their synthesis the global-route stage meets setup and hold and
   leaves no slew violation (``w_port_and_north_band.rst``). That layout has
   not been routed.
-* Drc: the 18 markers are 24 nm squares where router wires meet the M4
-  pins of the offset table. The deck draws windows at random, and windows
-  over the other macros' pin edges were not drawn, so the count over the
-  whole die is not known. Not traced further.
+* Drc: the 18 markers are 24 nm squares on the M4 pins of the offset
+  table. The kit's fakeram abstracts draw every M4 signal pin as a 24 nm
+  square at the macro edge (``RECT 0.000 17.712 0.024 17.736`` for
+  ``wd_in[0]`` of the table), below the 44 nm minimum width, and the banks'
+  pins are drawn the same way. Whether the flagged shape is the pin itself
+  or the router's wire end on it was not traced. The deck draws windows at
+  random and drew none over the banks' pin edges, so the count over the
+  whole die is not known.
 * Clocks: the port-clock trim of the global-route stage reached 73.0 ps on
   estimated wires and 58.5 ps extracted; the pin-slew failures were not
   traced.
