@@ -121,8 +121,11 @@ The repairs made 2,309 edits, legalized with up to 28.2 um of displacement
 and no change of wire length, and the incremental route kept the slack: on
 the reference the same stage lost 291.9 ps of setup there
 (``grt_incremental.rst``). No capacitance or slew violation is left. The
-port-clock trim made the spread worse (23.9 to 37.3 ps), although it stays
-within 50 ps, and is worth a look before the next route.
+port spread rose from 23.9 to 37.3 ps in the trim step, although it stays
+within 50 ps. The trim itself found no leaf beyond its 35 ps limit and
+changed nothing (``5_1_grt_port_trim.rpt``), so the rise comes with the
+clock-slew rounds that the step also holds (two clock buffers sized up,
+each round in its own incremental route); it was not traced further.
 
 Trial D (W port entries with the band) ran the same stage. Its global
 route needed 14 extra passes and read setup -345.7 ps and hold -45.3 ps
