@@ -40,8 +40,8 @@ is built from the RTL and flow of commit e898b35, before the W port change.
   (`runs/w_port_and_north_band.rst`). A band for the AXI edge logic above
   the north bank row, and interleaved data pins, were tried there and made
   things worse.
-* CI passed on a fresh clone of commit b4dbeb0 in 1,629 s, niced beside
-  the release sign-off and two flow runs.
+* CI passed on a fresh clone of commit 14cf40f in 946 s, and on b4dbeb0
+  in 1,629 s niced beside the release sign-off and two flow runs.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
