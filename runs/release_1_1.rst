@@ -107,8 +107,10 @@ Diagnosis, as far as it went:
   table. The kit's fakeram abstracts draw every M4 signal pin as a 24 nm
   square at the macro edge (``RECT 0.000 17.712 0.024 17.736`` for
   ``wd_in[0]`` of the table), below the 44 nm minimum width, and the banks'
-  pins are drawn the same way. Whether the flagged shape is the pin itself
-  or the router's wire end on it was not traced. A second draw of windows
+  pins are drawn the same way. The flagged pins are ``rd_out[23]`` to
+  ``rd_out[31]``, and a query of the final database finds no M4 wire shape
+  of their nets within 0.4 um of the pins, so the bare pin square is what
+  fails. Why the router leaves these pins bare was not traced. A second draw of windows
   after the run (``signoff run ... --only drc --seed 7``) found the same 18
   markers on the same pins and no others, so only some of the table's pins
   show it; the windows of both draws were not compared.
