@@ -378,8 +378,11 @@ A few cases where requests meet:
 Data beats
 ~~~~~~~~~~
 
-A refetch reads its chunk once, in order from its first beat. The chunk is
-returned section by section. For each vertex v of a section there are two
+A refetch reads its chunk once, in order from its first beat. Its read
+bursts are at most 16 beats and end on 16-beat boundaries of the ring
+offset, so they never cross a 4 KB boundary or the end of the ring, and a
+chunk that wraps is read on from offset 0. The block issues an AR at most
+every other cycle. The chunk is returned section by section. For each vertex v of a section there are two
 beats: first components 0 to 3 with ``ras_high`` = 0, then
 components 4 to 7 with ``ras_high`` = 1. ``ras_attr`` and ``ras_vertex``
 give the attribute and vertex, and ``ras_meshlet`` the tag. ``ras_last`` is
@@ -431,8 +434,9 @@ Address   Name          Access Fields
 ========= ============= ====== ============================================
 
 Every register resets to 0, except AXI_ID.RID (1), STATUS.DRAINED (1), ID
-and PARAMS. A new AXI_ID applies to bursts issued after the write. An AW or
-AR that is already presented keeps its ID until it is accepted.
+and PARAMS. A new AXI_ID applies to every AW and AR presented after the edge that
+writes it, bursts queued before the write included. An AW or AR that is
+already presented keeps its ID until it is accepted.
 
 A write of 1 to an IRQ_STATUS bit in the same cycle as a new event of that
 bit leaves the bit set, because the event wins. ERR_ADDR and the low byte of

@@ -124,10 +124,9 @@ WREADY                             accepted (L2 model), and wrong W data
 
 The same copy without a fault passes the run.
 
-The interface gives no cycle count for admission. So nothing checks that a
-meshlet waiting on a reclaimed tag is admitted no earlier than the second
-cycle after the reclaim, only that it is not admitted before its tag was
-freed.
+The interface gives the edge at which a meshlet that waits on a freed tag
+is admitted (Tags). The bench does not check that edge. It checks only that
+no W beat of a meshlet appears before its tag was freed.
 
 A second bench, set up as an extra bench in the sign-off configuration,
 repeats the workload run with ``+idle_gates +clone_gates +lane_picks``. It binds a watch
