@@ -167,12 +167,12 @@ Hold cells added                3,896              4,398
 Area                            34,348 um2         34,427 um2
 =============================== ================== ==================
 
-The global-route stage was still running its hold repair when this record
-was written, so its end figures (after hold repair and the incremental
-route) are not known. The repair reached +1.2 ps at FF by its 900th
-iteration and was still inserting buffers toward its margin at the 1,550th,
-with ``u_axi.w_data0[107]`` the worst endpoint throughout. From its log so
-far, against the baseline's:
+The global-route stage ran again from its start in a later run (the first
+run ended with the session in its hold repair). Its figures up to that
+point came out the same. The hold repair holds the worst endpoint at
++1.2 ps for about 800 iterations while it lifts the others toward the
+margin, as the baseline's did at +0.9 ps, and then ends. Against the
+baseline:
 
 =============================================== ============ ============
 Global-route stage, global-route parasitics     Baseline     New
@@ -182,10 +182,40 @@ Setup endpoints before repair, SS               469          890
 Setup WNS after repair, SS                      +10.2 ps     +10.1 ps
 Hold endpoints before repair, FF                1,303        1,596
 Hold WNS before repair, FF                      -30.0 ps     -33.6 ps
-Hold WNS in the repair, FF                      +10.0 ps     +1.2 ps, not finished
-Setup WNS after the incremental route, SS       +0.7 ps      not reached
+Hold WNS after repair, FF                       +10.0 ps     +9.3 ps
+Setup WNS after the incremental route, SS       +0.7 ps      -14.9 ps
+Hold WNS after the incremental route, FF        +10.0 ps     +0.9 ps
+Slew violations left                            0            10
 =============================================== ============ ============
 
-Not run on the new RTL: the rest of the global-route stage, detailed
-routing, the ECO and final stages, the GDS and the sign-off run. The path
-family of S1 was not timed on global-route parasitics.
+The clock tree of the new placement is worse than the baseline's, and the
+port-register spread, which sign-off holds to 50 ps at every corner, is
+over that limit at global route:
+
+=============================================== ============ ============
+Clock figure, worst of SS and FF                Baseline     New
+=============================================== ============ ============
+Port registers from the mean, clock tree stage  23.7 ps      46.3 ps
+Bank cluster means apart, clock tree stage, SS  42.0 ps      61.4 ps
+Late leaves the leaf trim could not move        6            47
+Port registers, global route, before its trim   23.9 ps      56.8 ps
+Port registers, global route, after its trim    37.3 ps      76.2 ps
+Bank cluster means apart, global route, SS      47.5 ps      107.0 ps
+Largest register clock-pin slew, global route   56.8 ps      70.1 ps
+=============================================== ============ ============
+
+The global-route trim made the spread worse in both runs. On the new layout
+it found 25 leaves beyond its 35 ps limit, moved no register, and took all
+25 leaf buffers from BUFx12 to BUFx16f. The late registers are the west
+branch's (up to +76.2 ps at FF) and the north leaves 3 to 12 under
+``clkbuf_2_1_0_clk_port_north``. A fresh global route of the stage's
+database, timed on its own, read 110.6 ps for the same leaves, with 150 ps
+at FF from that buffer's input to theirs, so the figure depends on how the
+long clock wires are routed. Registers on the branches arrive later at FF
+than at SS relative to the mean (west: +13.5 ps at SS, +30.8 ps at FF),
+which points at wire delay on the branches, since wire delay does not
+scale with the corner.
+
+Not run on the new RTL when this record was last written: detailed routing
+was running; the ECO and final stages, the GDS and the sign-off run had not
+started. The path family of S1 was not timed on global-route parasitics.
