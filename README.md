@@ -52,15 +52,22 @@ Since the release, and not yet laid out or signed off:
 * The GDS step draws every SRAM M4 pin 48 nm long, so a pin without a wire
   meets the M4 minimum; on the placed floorplan no short pin shape is left
   (`scripts/check_macro_pins.py`).
-* On the current RTL the flow has reached the global-route stage, whose
-  setup repair ended at +10.1 ps at SS (the release 1.1 RTL with the W port
-  change: +10.2 ps); its hold repair had reached +1.2 ps at FF and was
-  still running at this commit, and the later stages have not run.
-  The drain read now reaches the staging picks, a path that had 8.7 ps of
-  slack after the clock tree (design review, S1). Global placement now
-  stops its routability rounds below a target density of 0.80, after one
-  run diverged above it.
-* CI passed on a fresh clone of commit 39df30f in 1,818 s, niced beside a
+* The layout of the current RTL and flow is built from commit 7722943
+  (branch `release-1.2`); the later commits on `main` change a comment in
+  `rtl/asp_stage.v`, a stage unit-test check and documents, and their
+  synthesis gives the same netlist apart from the source-file paths in its
+  attributes. Its global-route stage ended with setup -14.9 ps at SS and
+  hold +0.9 ps at FF after the incremental route, and with the port
+  registers up to 76.2 ps from the mean clock arrival at FF against the
+  50 ps limit (`runs/ingress_rate.rst`). Detailed routing was running at
+  this commit. The drain read now reaches the staging picks, a path that
+  had 8.7 ps of slack after the clock tree (design review, S1). Global
+  placement now stops its routability rounds below a target density of
+  0.80, after one run diverged above it.
+* A clock ECO stage for the port-register spread on the routed layout is
+  on the branch `clock-eco` and has not run on a routed layout; the flow
+  does not use it.
+* CI passed on a fresh clone of commit a249696 in 1,982 s, niced beside a
   flow run; the commits after it change documents and records only.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
