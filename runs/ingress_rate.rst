@@ -216,6 +216,12 @@ than at SS relative to the mean (west: +13.5 ps at SS, +30.8 ps at FF),
 which points at wire delay on the branches, since wire delay does not
 scale with the corner.
 
-Not run on the new RTL when this record was last written: detailed routing
-was running; the ECO and final stages, the GDS and the sign-off run had not
-started. The path family of S1 was not timed on global-route parasitics.
+Detailed routing started at 18:01 UTC on 8 threads. Its first pass ended
+with 40,727 markers (the release 1.1 placement: 46,680), and its second
+pass had reached 90% with 12,058 markers after 3 h 52 min in all. The
+router held 47 GB resident on this 48 GB machine with up to 18 GB in swap,
+and the second pass alone took over 2 h.
+
+Not run on the new RTL when this record was last written: the rest of
+detailed routing, the ECO and final stages, the GDS and the sign-off run.
+The path family of S1 was not timed on global-route parasitics.
