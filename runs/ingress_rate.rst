@@ -216,12 +216,29 @@ than at SS relative to the mean (west: +13.5 ps at SS, +30.8 ps at FF),
 which points at wire delay on the branches, since wire delay does not
 scale with the corner.
 
-Detailed routing started at 18:01 UTC on 8 threads. Its first pass ended
-with 40,727 markers (the release 1.1 placement: 46,680), and its second
-pass had reached 90% with 12,058 markers after 3 h 52 min in all. The
-router held 47 GB resident on this 48 GB machine with up to 18 GB in swap,
-and the second pass alone took over 2 h.
+Detailed routing started at 18:01 UTC on 8 threads and was stopped by
+hand at 22:17 in its third pass, because it could not end before the
+machine's session did. From its log:
 
-Not run on the new RTL when this record was last written: the rest of
-detailed routing, the ECO and final stages, the GDS and the sign-off run.
-The path family of S1 was not timed on global-route parasitics.
+====== ================= ============== ==============================
+Pass   Markers after     Time           Resident memory at the end
+====== ================= ============== ==============================
+0      40,727            1 h 22 min     47.6 GB
+1      5,148             2 h 19 min     46.1 GB
+2      stopped at 20%    19 min so far  46.2 GB
+====== ================= ============== ==============================
+
+Pin access took 11 min before the first pass. The machine has 48 GB, and up
+to 18 GB of the router's memory sat in swap from the first pass on. The
+release 1.1 placement had 46,680 and 7,557 markers after the same passes
+and routed in 3 h 55 min in all.
+
+The router's memory grows with the routed area, not with its threads. A
+trial with 4 threads on the same database, stopped early, held 16.7 GB at
+10% of the first pass after 10.4 min, where the 8-thread run held 17.6 GB
+at the same point after 4.7 min. Fewer threads therefore do not keep the
+route out of swap.
+
+Not run on the new RTL when this record was last written: detailed routing
+to its end, the ECO and final stages, the GDS and the sign-off run. The
+path family of S1 was not timed on global-route parasitics.
