@@ -217,7 +217,7 @@ which points at wire delay on the branches, since wire delay does not
 scale with the corner.
 
 Detailed routing started at 18:01 UTC on 8 threads and was stopped by
-hand at 22:17 in its third pass, because it could not end before the
+hand at 22:19 in its third pass, because it could not end before the
 machine's session did. From its log:
 
 ====== ================= ============== ==============================

@@ -61,8 +61,8 @@ Since the release, and not yet laid out or signed off:
   registers up to 76.2 ps from the mean clock arrival at FF against the
   50 ps limit (`runs/ingress_rate.rst`). Its detailed route was stopped
   in the third pass (5,148 markers after the second), because it could not
-  end within the machine's session; it needs about 65 GB and ran partly in
-  swap. The drain read now reaches the staging picks, a path that
+  end within the machine's session; it held 47 GB resident with up to
+  18 GB more in swap. The drain read now reaches the staging picks, a path that
   had 8.7 ps of slack after the clock tree (design review, S1). Global
   placement now stops its routability rounds below a target density of
   0.80, after one run diverged above it.
