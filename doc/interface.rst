@@ -153,6 +153,10 @@ data may be spread over the components in any way, as long as no component
 needs more than 28 bits a value, where a group of G values of width w takes
 (G w + 6) / G bits a value. A component beyond that counts as nearly
 incompressible. Such data, and data above 2:1, can hold ingress back.
+Section headers and word padding also take staging, drain and AXI write
+bandwidth, and at most eight sections, from their last vector to the B
+response of their last burst, and sixteen write bursts, from AW to B, are
+open at once, so short sections or slow B responses can hold ingress back.
 Meshlets whose tags are IDLE follow each other without a bubble.
 
 While a first vector waits, ingress accepts at most three vectors beyond the
@@ -380,9 +384,9 @@ Data beats
 
 A refetch reads its chunk once, in order from its first beat. Its read
 bursts are at most 16 beats and end on 16-beat boundaries of the ring
-offset, so they never cross a 4 KB boundary or the end of the ring, and a
-chunk that wraps is read on from offset 0. The block issues an AR at most
-every other cycle. The chunk is returned section by section. For each vertex v of a section there are two
+offset or at the end of the chunk, so they never cross a 4 KB boundary or
+the end of the ring, and a chunk that wraps is read on from offset 0. The
+block issues an AR at most every other cycle. The chunk is returned section by section. For each vertex v of a section there are two
 beats: first components 0 to 3 with ``ras_high`` = 0, then
 components 4 to 7 with ``ras_high`` = 1. ``ras_attr`` and ``ras_vertex``
 give the attribute and vertex, and ``ras_meshlet`` the tag. ``ras_last`` is
@@ -546,5 +550,6 @@ Throughput
 ----------
 
 At 2:1 compression the block takes one vector every cycle, meshlet after
-meshlet. The drain reads a 256-bit beat per cycle from the staging store,
-twice what the eight lanes produce at that ratio.
+meshlet, within the limits given under Ingress. The drain reads a 256-bit
+beat per cycle from the staging store, twice what the eight lanes produce
+at that ratio.

@@ -3,7 +3,7 @@
 // two-cycle delta and zigzag pipeline into a circular buffer of two groups, so
 // one group fills while the previous one is funnelled out one value a cycle.
 // The funnel merges each value at the current bit position of a 64-bit pending
-// word and pushes full words, and the section's tail word, into a 4-word FIFO,
+// word and pushes full words, and the section's tail word, into an 8-word FIFO,
 // whose head or, while the head is being written, next word goes to the stage.
 module asp_pack_lane #(
     parameter GROUP_SIZE = 8
@@ -29,6 +29,7 @@ module asp_pack_lane #(
     localparam SLOTS      = 2 * GROUP_SIZE;
     localparam SLOT_BITS  = (GROUP_SIZE == 4) ? 3 : (GROUP_SIZE == 8) ? 4 : 5;
     localparam FILL_BITS  = SLOT_BITS - 1;
+    localparam OUT_DEPTH  = 8;
 
     genvar e;
 
@@ -283,7 +284,7 @@ module asp_pack_lane #(
     wire         push_second = select_emit & select_end;
     wire [2:0]   push_count = {2'd0, push_first} + {2'd0, push_second};
 
-    reg [2:0]    out_used;
+    reg [3:0]    out_used;
     reg          word_ready;
     reg          second_ready;
     reg          out_room_one;
@@ -305,31 +306,34 @@ module asp_pack_lane #(
     end
 
     // Output FIFO
-    wire [4*64-1:0] out_word_bus;
-    wire [3:0]      out_last_bus;
-    reg  [1:0]      out_write;
-    reg  [1:0]      out_read;
+    // Eight words absorb the waits that lanes meeting on a staging bank and
+    // drain reads impose. The funnel has no spare rate, so a merge stall on a
+    // full FIFO costs an ingress cycle once the slot buffer is full.
+    wire [OUT_DEPTH*64-1:0] out_word_bus;
+    wire [OUT_DEPTH-1:0]    out_last_bus;
+    reg  [2:0]              out_write;
+    reg  [2:0]              out_read;
 
     // The grant arrives late from the staging store, so the occupancy and
     // the flags it moves are formed for both outcomes and the grant picks one.
     // The keep attributes hold the two outcomes apart in synthesis, so that
     // the grant stays the last select.
-    wire [1:0] out_write_next = out_write + 2'd1;
+    wire [2:0] out_write_next = out_write + 3'd1;
     wire       out_pop = wr_grant & word_ready;
-    (* keep *) wire [2:0] out_used_kept = out_used + (merge_go ? push_count : 3'd0);
-    (* keep *) wire [2:0] out_used_taken = out_used_kept - 3'd1;
-    (* keep *) wire [3:0] out_flags_kept = {out_used_kept >= 3'd2, out_used_kept != 3'd0,
-                                            out_used_kept <= 3'd3, out_used_kept <= 3'd2};
-    (* keep *) wire [3:0] out_flags_taken = {out_used_taken >= 3'd2, out_used_taken != 3'd0,
-                                             out_used_taken <= 3'd3, out_used_taken <= 3'd2};
-    wire [2:0] out_used_next = out_pop ? out_used_taken : out_used_kept;
+    (* keep *) wire [3:0] out_used_kept = out_used + (merge_go ? {1'b0, push_count} : 4'd0);
+    (* keep *) wire [3:0] out_used_taken = out_used_kept - 4'd1;
+    (* keep *) wire [3:0] out_flags_kept = {out_used_kept >= 4'd2, out_used_kept != 4'd0,
+                                            out_used_kept <= 4'd7, out_used_kept <= 4'd6};
+    (* keep *) wire [3:0] out_flags_taken = {out_used_taken >= 4'd2, out_used_taken != 4'd0,
+                                             out_used_taken <= 4'd7, out_used_taken <= 4'd6};
+    wire [3:0] out_used_next = out_pop ? out_used_taken : out_used_kept;
     wire [3:0] out_flags_next = out_pop ? out_flags_taken : out_flags_kept;
 
     // Free entries take the merged words in every cycle, and only merge_go
     // makes them count. This keeps the merge enable off the FIFO data path,
     // and each entry loads through a clock gate enabled from flops.
     generate
-        for (e = 0; e < 4; e = e + 1) begin : out_entry
+        for (e = 0; e < OUT_DEPTH; e = e + 1) begin : out_entry
             wire       entry_clk;
             wire       take_low = out_room_one & (out_write == e);
             wire       take_high = out_room_two & (out_write_next == e);
@@ -360,14 +364,14 @@ module asp_pack_lane #(
 
     always @(posedge lane_clk) begin
         if (rst) begin
-            out_write <= 2'd0;
-            out_read  <= 2'd0;
-            out_used  <= 3'd0;
+            out_write <= 3'd0;
+            out_read  <= 3'd0;
+            out_used  <= 4'd0;
         end else begin
             if (merge_go)
-                out_write <= out_write + push_count[1:0];
+                out_write <= out_write + push_count;
             if (out_pop)
-                out_read <= out_read + 2'd1;
+                out_read <= out_read + 3'd1;
             out_used <= out_used_next;
         end
     end
@@ -396,7 +400,7 @@ module asp_pack_lane #(
         end
     end
 
-    wire [1:0] offer = out_read + {1'b0, wr_next};
+    wire [2:0] offer = out_read + {2'b00, wr_next};
 
     assign wr_valid = word_ready;
     assign wr_more  = second_ready;
