@@ -6,14 +6,12 @@ module ingress_rate_tb #(
 );
 
     localparam int WARM_UP = 3000;
-    localparam int MEASURED = 20000;
-    localparam int MAX_VECTORS = 32768;
-    localparam int MAX_BEATS = 32768;
-    localparam int MAX_CHUNKS = 256;
+    localparam int MAX_VECTORS = 131072;
+    localparam int MAX_BEATS = 131072;
+    localparam int MAX_CHUNKS = 1024;
     localparam int RING_PAGES = 2048;
     localparam int RING_BEATS = 128 * RING_PAGES;
-    localparam int FREE_DELAY = 16;
-    localparam longint CYCLE_LIMIT = 200000;
+    localparam longint STALL_LIMIT = 20000;
     localparam logic [39:0] RING_BASE = 40'h12_3400_0000;
 
     localparam logic [11:0] CTRL = 12'h004;
@@ -37,6 +35,8 @@ module ingress_rate_tb #(
     logic [3:0]   ing_attr = '0;
     logic         ing_last_vertex = 1'b0;
     logic         ing_last_attr = 1'b0;
+    logic         ras_req_valid = 1'b0;
+    logic [7:0]   ras_req_meshlet = '0;
     logic         ras_free_valid = 1'b0;
     logic         ras_free_ready;
     logic [7:0]   ras_free_meshlet = '0;
@@ -63,7 +63,10 @@ module ingress_rate_tb #(
     logic [3:0]   axi_arid;
     logic [39:0]  axi_araddr;
     logic [7:0]   axi_arlen;
+    logic         axi_rvalid = 1'b0;
     logic         axi_rready;
+    logic [255:0] axi_rdata = '0;
+    logic         axi_rlast = 1'b0;
     logic         apb_psel = 1'b0;
     logic         apb_penable = 1'b0;
     logic         apb_pwrite = 1'b0;
@@ -87,9 +90,9 @@ module ingress_rate_tb #(
         .ing_attr         (ing_attr),
         .ing_last_vertex  (ing_last_vertex),
         .ing_last_attr    (ing_last_attr),
-        .ras_req_valid    (1'b0),
+        .ras_req_valid    (ras_req_valid),
         .ras_req_ready    (ras_req_ready),
-        .ras_req_meshlet  (8'd0),
+        .ras_req_meshlet  (ras_req_meshlet),
         .ras_free_valid   (ras_free_valid),
         .ras_free_ready   (ras_free_ready),
         .ras_free_meshlet (ras_free_meshlet),
@@ -121,12 +124,12 @@ module ingress_rate_tb #(
         .axi_arid         (axi_arid),
         .axi_araddr       (axi_araddr),
         .axi_arlen        (axi_arlen),
-        .axi_rvalid       (1'b0),
+        .axi_rvalid       (axi_rvalid),
         .axi_rready       (axi_rready),
         .axi_rid          (4'd0),
-        .axi_rdata        (256'd0),
+        .axi_rdata        (axi_rdata),
         .axi_rresp        (2'd0),
-        .axi_rlast        (1'b0),
+        .axi_rlast        (axi_rlast),
         .apb_psel         (apb_psel),
         .apb_penable      (apb_penable),
         .apb_pwrite       (apb_pwrite),
@@ -146,12 +149,23 @@ module ingress_rate_tb #(
     // Settings
     int wide_width = 22;
     int narrow_width = 7;
+    int wide_count = 4;
+    int measured = 20000;
+    int free_min = 16;
+    int free_max = 16;
+    int refetch_percent = 0;
+    int vertex_step = 1;
     int bound = 1000;
     int corrupt_beat = -1;
+    int corrupt_read = -1;
     int seed = 1;
     int failures = 0;
+    longint cycle_limit = 200000;
     logic [31:0] random_state;
+    logic [31:0] traffic_state;
     longint cycle = 0;
+    longint last_progress = 0;
+    logic   traffic_on = 1'b0;
 
     function automatic logic [31:0] next_random();
         random_state = random_state ^ (random_state << 13);
@@ -162,6 +176,16 @@ module ingress_rate_tb #(
 
     function automatic int pick(input int low, input int high);
         return low + int'(next_random() % 32'(high - low + 1));
+    endfunction
+
+    // Free delays, refetch choices and R latencies draw from a generator of
+    // their own, so that the data and the B timing of a seed stay as they
+    // were whatever these settings are.
+    function automatic int pick_traffic(input int low, input int high);
+        traffic_state = traffic_state ^ (traffic_state << 13);
+        traffic_state = traffic_state ^ (traffic_state >> 17);
+        traffic_state = traffic_state ^ (traffic_state << 5);
+        return low + int'(traffic_state % 32'(high - low + 1));
     endfunction
 
     task automatic fail(input string text);
@@ -186,10 +210,18 @@ module ingress_rate_tb #(
         end
     end
 
+    // Watchdogs: a cycle limit for the whole run, and a hang
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (cycle > CYCLE_LIMIT) begin
+        if (!traffic_on || (ing_valid && ing_ready) || axi_wvalid || axi_arvalid || (axi_rvalid && axi_rready) ||
+            (axi_bvalid && axi_bready) || (ras_free_valid && ras_free_ready) || ras_valid)
+            last_progress <= cycle;
+        if (cycle > cycle_limit) begin
             $display("ingress_rate BROKEN: watchdog after %0d cycles", cycle);
+            $finish;
+        end
+        if (cycle - last_progress > STALL_LIMIT) begin
+            $display("ingress_rate BROKEN: no progress for %0d cycles at cycle %0d", STALL_LIMIT, cycle);
             $finish;
         end
     end
@@ -201,7 +233,11 @@ module ingress_rate_tb #(
     logic [269:0] vectors [MAX_VECTORS];
     logic [255:0] beats [MAX_BEATS];
     int chunk_tag [MAX_CHUNKS];
+    int chunk_start [MAX_CHUNKS];
     int chunk_end [MAX_CHUNKS];
+    int chunk_first_vector [MAX_CHUNKS];
+    int chunk_vertices [MAX_CHUNKS];
+    int chunk_vectors [MAX_CHUNKS];
     int vector_total = 0;
     int beat_total = 0;
     int chunk_total = 0;
@@ -285,9 +321,9 @@ module ingress_rate_tb #(
         end
     endtask
 
-    // One section: four components picked at random get the wide width and
-    // the others the narrow one. The section is packed at once, and each lane
-    // length is checked against the length that its width gives.
+    // One section: wide_count components picked at random get the wide width
+    // and the others the narrow one. The section is packed at once, and each
+    // lane length is checked against the length that its width gives.
     task automatic make_section(input int first_vector, input int count, input int first, input int attr,
                                 input logic last, input int tag);
         int order [8];
@@ -303,7 +339,7 @@ module ingress_rate_tb #(
             order[other] = swap;
         end
         for (int position = 0; position < 8; position++)
-            fill_lane(first_vector, count, order[position], position < 4 ? wide_width : narrow_width);
+            fill_lane(first_vector, count, order[position], position < wide_count ? wide_width : narrow_width);
 
         groups = (count + GROUP_SIZE - 1) / GROUP_SIZE;
         section_words[0] = '0;
@@ -319,7 +355,7 @@ module ingress_rate_tb #(
             int words;
             int width;
             width = narrow_width;
-            for (int position = 0; position < 4; position++)
+            for (int position = 0; position < wide_count; position++)
                 if (order[position] == lane)
                     width = wide_width;
             pack_lane(first_vector, count, lane, words);
@@ -333,6 +369,10 @@ module ingress_rate_tb #(
             section_words[section_length] = '0;
             section_length = section_length + 1;
         end
+        if (beat_total + section_length / 4 > MAX_BEATS) begin
+            $display("ingress_rate FAIL: the traffic needs more than %0d beats", MAX_BEATS);
+            $finish;
+        end
         for (int word = 0; word < section_length; word += 4) begin
             beats[beat_total] = {section_words[word + 3], section_words[word + 2], section_words[word + 1],
                                  section_words[word]};
@@ -341,6 +381,10 @@ module ingress_rate_tb #(
     endtask
 
     task automatic make_meshlet(input int tag, input int vertices, input int attributes);
+        chunk_start[chunk_total] = beat_total;
+        chunk_first_vector[chunk_total] = vector_total;
+        chunk_vertices[chunk_total] = vertices;
+        chunk_vectors[chunk_total] = vertices * attributes;
         for (int attr = 0; attr < attributes; attr++) begin
             int first_vector;
             first_vector = vector_total + attr * vertices;
@@ -367,7 +411,6 @@ module ingress_rate_tb #(
     // Ingress: ing_valid stays high from the first vector to the last
     //--------------------------------------------------------------------
 
-    logic   traffic_on = 1'b0;
     int     accepted = 0;
     longint window_start = -1;
     longint window_end = -1;
@@ -383,7 +426,7 @@ module ingress_rate_tb #(
         if (ing_valid && ing_ready) begin
             if (accepted == WARM_UP)
                 window_start = cycle;
-            if (accepted == WARM_UP + MEASURED - 1)
+            if (accepted == WARM_UP + measured - 1)
                 window_end = cycle;
             accepted = accepted + 1;
         end
@@ -415,8 +458,41 @@ module ingress_rate_tb #(
     int     committed = 0;
     int     free_tag [$];
     longint free_due [$];
+    int     free_request [$];
+    int     free_index = 0;
     int     frees_taken = 0;
     longint b_last_due = 0;
+
+    // Refetches in request order, with the progress of their reads and beats
+    int     refetch_chunk [MAX_CHUNKS];
+    int     refetch_total = 0;
+    int     requests_taken = 0;
+    int     read_refetch = 0;
+    int     read_position = 0;
+    int     output_refetch = 0;
+    int     output_position = 0;
+    int     output_mismatches = 0;
+    int     refetches_done = 0;
+    int     ar_count = 0;
+    int     r_beats = 0;
+    int     ras_beats = 0;
+    longint ar_last_cycle = -10;
+    int     r_offset [$];
+    int     r_length [$];
+    longint r_due [$];
+    int     r_in_burst = 0;
+    longint r_last_due = 0;
+
+    // A committed chunk is the latest data at its ring offsets, so the
+    // subordinate answers a read with the expected beat that the W check
+    // has already compared with the beat written there.
+    function automatic logic [255:0] ring_beat(input int offset);
+        int index;
+        if (offset > w_beat - 1)
+            return {8{32'hDEAD_BEEF}};
+        index = offset + RING_BEATS * ((w_beat - 1 - offset) / RING_BEATS);
+        return beats[index];
+    endfunction
 
     always @(posedge clk) begin
         if (axi_awvalid) begin
@@ -458,27 +534,171 @@ module ingress_rate_tb #(
             end
         end
 
-        // B in order; a chunk is freed once the B of its last burst is back
+        // B in order. Once the B of a chunk's last burst is back, the chunk
+        // may be picked for a refetch, and its free is due after a delay.
         if (axi_bvalid && axi_bready) begin
             b_done = b_end[0];
             void'(b_due.pop_front());
             void'(b_end.pop_front());
             while (committed < chunk_total && chunk_end[committed] <= b_done) begin
                 free_tag.push_back(chunk_tag[committed]);
-                free_due.push_back(cycle + FREE_DELAY);
+                free_due.push_back(cycle + longint'(pick_traffic(free_min, free_max)));
+                if (pick_traffic(0, 99) < refetch_percent) begin
+                    refetch_chunk[refetch_total] = committed;
+                    refetch_total = refetch_total + 1;
+                    free_request.push_back(refetch_total);
+                end else begin
+                    free_request.push_back(0);
+                end
                 committed = committed + 1;
             end
         end
         axi_bvalid <= b_due.size() > 0 && b_due[0] <= cycle;
 
+        // Refetch requests in commit order
+        if (ras_req_valid && ras_req_ready)
+            requests_taken = requests_taken + 1;
+        if (!(ras_req_valid && !ras_req_ready)) begin
+            ras_req_valid <= requests_taken < refetch_total;
+            ras_req_meshlet <= requests_taken < refetch_total ? 8'(chunk_tag[refetch_chunk[requests_taken]]) : 8'd0;
+        end
+
+        // Frees: the oldest that is due, and never before its chunk's refetch request
         if (ras_free_valid && ras_free_ready) begin
-            void'(free_tag.pop_front());
-            void'(free_due.pop_front());
+            free_tag.delete(free_index);
+            free_due.delete(free_index);
+            free_request.delete(free_index);
             frees_taken = frees_taken + 1;
         end
         if (!(ras_free_valid && !ras_free_ready)) begin
-            ras_free_valid <= free_tag.size() > 0 && free_due[0] <= cycle;
-            ras_free_meshlet <= free_tag.size() > 0 ? 8'(free_tag[0]) : 8'd0;
+            int found;
+            found = -1;
+            for (int index = 0; index < free_tag.size() && found < 0; index++)
+                if (free_due[index] <= cycle && requests_taken >= free_request[index])
+                    found = index;
+            free_index = found < 0 ? 0 : found;
+            ras_free_valid <= found >= 0;
+            ras_free_meshlet <= found >= 0 ? 8'(free_tag[found]) : 8'd0;
+        end
+
+        // AR: each refetch reads its chunk once from its first beat, in
+        // bursts that never cross a 16-beat boundary of the ring offset
+        if (axi_arvalid) begin
+            longint offset;
+            int     length;
+            offset = (longint'(axi_araddr) - longint'(RING_BASE)) / 32;
+            length = int'(axi_arlen) + 1;
+            ar_count = ar_count + 1;
+            if (cycle == ar_last_cycle + 1)
+                fail("AR in two cycles in a row");
+            ar_last_cycle = cycle;
+            if (axi_arid != 4'd1)
+                fail($sformatf("AR with ID %0d, expected AXI_ID.RID 1", axi_arid));
+            if (axi_araddr[4:0] != 5'd0 || offset < 0 || offset + longint'(length) > RING_BEATS ||
+                offset % 16 + longint'(length) > 16)
+                fail($sformatf("AR at %h of %0d beats is outside the ring or crosses a 16-beat boundary", axi_araddr,
+                               length));
+            if (read_refetch >= requests_taken) begin
+                fail($sformatf("AR at %h with no refetch to read", axi_araddr));
+            end else begin
+                int chunk;
+                int chunk_length;
+                chunk = refetch_chunk[read_refetch];
+                chunk_length = chunk_end[chunk] - chunk_start[chunk];
+                if (offset != longint'((chunk_start[chunk] + read_position) % RING_BEATS))
+                    fail($sformatf("AR at %h, expected ring offset %0d for beat %0d of tag %0d", axi_araddr,
+                                   (chunk_start[chunk] + read_position) % RING_BEATS, read_position, chunk_tag[chunk]));
+                if (read_position + length > chunk_length)
+                    fail($sformatf("AR of %0d beats at beat %0d of the %0d-beat chunk of tag %0d", length,
+                                   read_position, chunk_length, chunk_tag[chunk]));
+                read_position = read_position + length;
+                if (read_position >= chunk_length) begin
+                    read_refetch = read_refetch + 1;
+                    read_position = 0;
+                end
+            end
+            begin
+                longint due;
+                due = cycle + longint'(pick_traffic(8, 24));
+                if (due <= r_last_due)
+                    due = r_last_due + 1;
+                r_last_due = due;
+                r_offset.push_back(int'(offset % RING_BEATS));
+                r_length.push_back(length);
+                r_due.push_back(due);
+            end
+        end
+
+        // R in order, one burst after another, 8 to 24 cycles after its AR
+        if (axi_rvalid && axi_rready) begin
+            r_beats = r_beats + 1;
+            r_in_burst = r_in_burst + 1;
+            if (r_in_burst == r_length[0]) begin
+                void'(r_offset.pop_front());
+                void'(r_length.pop_front());
+                void'(r_due.pop_front());
+                r_in_burst = 0;
+            end
+        end
+        if (r_due.size() > 0 && r_due[0] <= cycle) begin
+            logic [255:0] data;
+            data = ring_beat((r_offset[0] + r_in_burst) % RING_BEATS);
+            if (r_beats == corrupt_read)
+                data[128] = ~data[128];
+            axi_rvalid <= 1'b1;
+            axi_rdata <= data;
+            axi_rlast <= r_in_burst == r_length[0] - 1;
+        end else begin
+            axi_rvalid <= 1'b0;
+            axi_rdata <= '0;
+            axi_rlast <= 1'b0;
+        end
+
+        // Rasterizer beats: the chunk's vectors in ingress order, two beats
+        // each. Only the first wrong beat of a refetch counts as a failure,
+        // because one bad value spoils the rest of its lane.
+        if (ras_valid) begin
+            ras_beats = ras_beats + 1;
+            if (output_refetch >= requests_taken) begin
+                fail($sformatf("rasterizer beat of tag %0d with no refetch asked", ras_meshlet));
+            end else begin
+                int          chunk;
+                int          index;
+                int          vertex;
+                logic        high;
+                logic        last;
+                logic [3:0]  attr;
+                logic [127:0] data;
+                chunk = refetch_chunk[output_refetch];
+                index = chunk_first_vector[chunk] + output_position / 2;
+                vertex = (output_position / 2) % chunk_vertices[chunk];
+                high = output_position % 2 == 1;
+                last = output_position == 2 * chunk_vectors[chunk] - 1;
+                attr = vectors[index][267:264];
+                data = high ? vectors[index][255:128] : vectors[index][127:0];
+                if (ras_status != 2'd0) begin
+                    if (output_mismatches == 0)
+                        fail($sformatf("refetch of tag %0d answered with status %0d at beat %0d", chunk_tag[chunk],
+                                       ras_status, output_position));
+                    output_mismatches = output_mismatches + 1;
+                end else if (ras_meshlet != 8'(chunk_tag[chunk]) || ras_attr != attr || ras_vertex != 8'(vertex) ||
+                             ras_high != high || ras_last != last || ras_data != data) begin
+                    if (output_mismatches == 0)
+                        fail($sformatf("rasterizer beat %0d of tag %0d is tag %0d attr %0d vertex %0d high %0d last %0d data %h, expected attr %0d vertex %0d high %0d last %0d data %h",
+                                       output_position, chunk_tag[chunk], ras_meshlet, ras_attr, ras_vertex, ras_high,
+                                       ras_last, ras_data, attr, vertex, high, last, data));
+                    output_mismatches = output_mismatches + 1;
+                end
+                output_position = output_position + 1;
+                if (last || ras_last) begin
+                    if (output_mismatches > 1)
+                        $display("Refetch of tag %0d: %0d wrong beats in all", chunk_tag[chunk], output_mismatches);
+                    output_refetch = output_refetch + 1;
+                    output_position = 0;
+                    output_mismatches = 0;
+                    refetches_done = refetches_done + 1;
+                end
+            end
         end
     end
 
@@ -527,26 +747,57 @@ module ingress_rate_tb #(
     // Run
     //--------------------------------------------------------------------
 
+    // Two decimals for windows over 20,000 vectors, where one lost cycle
+    // would round away
+    function automatic string permille(input longint cycles);
+        real rate;
+        rate = 1000.0 * real'(measured) / real'(cycles);
+        return measured > 20000 ? $sformatf("%0.2f", rate) : $sformatf("%0.1f", rate);
+    endfunction
+
     initial begin
         longint start;
         longint cycles;
 
         void'($value$plusargs("wide=%d", wide_width));
         void'($value$plusargs("narrow=%d", narrow_width));
+        void'($value$plusargs("wide_count=%d", wide_count));
+        void'($value$plusargs("measured=%d", measured));
+        void'($value$plusargs("free_min=%d", free_min));
+        void'($value$plusargs("free_max=%d", free_max));
+        void'($value$plusargs("refetch=%d", refetch_percent));
+        void'($value$plusargs("vertex_step=%d", vertex_step));
         void'($value$plusargs("bound=%d", bound));
         void'($value$plusargs("corrupt_beat=%d", corrupt_beat));
+        void'($value$plusargs("corrupt_read=%d", corrupt_read));
         void'($value$plusargs("seed=%d", seed));
+        if (8 * longint'(WARM_UP + measured) > cycle_limit)
+            cycle_limit = 8 * longint'(WARM_UP + measured);
+        void'($value$plusargs("cycle_limit=%d", cycle_limit));
         random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1234_5677;
+        traffic_state = 32'(seed) * 32'h85EB_CA6B + 32'h2545_F491;
 
-        // Meshlets of 64 to 256 vertices and 2 to 8 attributes, one tag each,
-        // until the measured window and the meshlet around its end are covered
-        while (vector_total <= WARM_UP + MEASURED && chunk_total < MAX_CHUNKS)
-            make_meshlet(chunk_total, pick(64, 256), pick(2, 8));
+        // A meshlet of up to 2,048 vectors must fit after the window
+        if (wide_count < 0 || wide_count > 8 || measured < 1 || WARM_UP + measured + 2048 > MAX_VECTORS ||
+            free_min < 0 || free_max < free_min || refetch_percent < 0 || refetch_percent > 100 ||
+            vertex_step < 1 || vertex_step > 64) begin
+            $display("ingress_rate FAIL: settings out of range");
+            $finish;
+        end
+
+        // Meshlets of 64 to 256 vertices (a multiple of vertex_step) and 2 to
+        // 8 attributes, until the measured window and the meshlet around its
+        // end are covered. A tag comes back only 256 meshlets later, long
+        // after its free.
+        while (vector_total <= WARM_UP + measured && chunk_total < MAX_CHUNKS)
+            make_meshlet(chunk_total % 256, vertex_step * pick((64 + vertex_step - 1) / vertex_step, 256 / vertex_step),
+                         pick(2, 8));
         if (corrupt_beat >= 0)
             beats[corrupt_beat][0] = ~beats[corrupt_beat][0];
-        $display("G = %0d, widths %0d and %0d: %0d meshlets, %0d vectors, %0d beats, %0.2f bits a value in the lane streams and %0.2f in the chunks",
-                 GROUP_SIZE, wide_width, narrow_width, chunk_total, vector_total, beat_total,
-                 real'(lane_bits) / real'(8 * vector_total), real'(256 * beat_total) / real'(8 * vector_total));
+        $display("G = %0d, widths %0d on %0d components and %0d on %0d: %0d meshlets, %0d vectors, %0d beats, %0.2f bits a value in the lane streams and %0.2f in the chunks",
+                 GROUP_SIZE, wide_width, wide_count, narrow_width, 8 - wide_count, chunk_total, vector_total,
+                 beat_total, real'(lane_bits) / real'(8 * vector_total),
+                 real'(256 * beat_total) / real'(8 * vector_total));
 
         // Both resets together for 60 ns, then the ring
         #60.0;
@@ -566,14 +817,21 @@ module ingress_rate_tb #(
 
         @(posedge clk);
         traffic_on = 1'b1;
-        while ((accepted < vector_total || w_beat < beat_total || frees_taken < chunk_total) &&
-               cycle < CYCLE_LIMIT)
+        while ((accepted < vector_total || w_beat < beat_total || frees_taken < chunk_total ||
+                refetches_done < refetch_total || r_due.size() > 0) && cycle < cycle_limit)
             @(posedge clk);
         traffic_on = 1'b0;
-        if (accepted < vector_total || w_beat < beat_total || frees_taken < chunk_total)
-            fail($sformatf("traffic did not finish: %0d of %0d vectors, %0d of %0d W beats, %0d of %0d frees", accepted,
-                           vector_total, w_beat, beat_total, frees_taken, chunk_total));
+        if (accepted < vector_total || w_beat < beat_total || frees_taken < chunk_total ||
+            refetches_done < refetch_total || r_due.size() > 0)
+            fail($sformatf("traffic did not finish: %0d of %0d vectors, %0d of %0d W beats, %0d of %0d frees, %0d of %0d refetches, %0d R bursts owed",
+                           accepted, vector_total, w_beat, beat_total, frees_taken, chunk_total, refetches_done,
+                           refetch_total, r_due.size()));
         repeat (100) @(posedge clk);
+        if (refetch_total > 0 || ar_count > 0 || ras_beats > 0)
+            $display("Refetch: %0d of %0d chunks, %0d ARs, %0d R beats, %0d rasterizer beats", refetch_total,
+                     chunk_total, ar_count, r_beats, ras_beats);
+        if (read_refetch != refetch_total)
+            fail($sformatf("ARs read %0d of %0d refetched chunks", read_refetch, refetch_total));
 
         // Every free found its chunk committed, and the tail met the head
         apb_expect(IRQ_STATUS, 32'h7, 32'h0);
@@ -582,15 +840,15 @@ module ingress_rate_tb #(
         apb_expect(RING_TAIL, 32'h7F_FFFF, 32'(beat_total % RING_BEATS));
 
         cycles = window_end - window_start + 1;
-        $display("G = %0d, widths %0d and %0d: %0d vectors in %0d cycles after %0d, %0.1f per 1000, ing_ready low in %0d cycles (%0d in the run)",
-                 GROUP_SIZE, wide_width, narrow_width, MEASURED, cycles, WARM_UP,
-                 1000.0 * real'(MEASURED) / real'(cycles), ready_low, ready_low_total);
-        $display("FIGURE ingress_rate_permille %0.1f", 1000.0 * real'(MEASURED) / real'(cycles));
+        $display("G = %0d, widths %0d on %0d components and %0d on %0d: %0d vectors in %0d cycles after %0d, %s per 1000, ing_ready low in %0d cycles (%0d in the run)",
+                 GROUP_SIZE, wide_width, wide_count, narrow_width, 8 - wide_count, measured, cycles, WARM_UP,
+                 permille(cycles), ready_low, ready_low_total);
+        $display("FIGURE ingress_rate_permille %s", permille(cycles));
         $display("FIGURE ing_ready_low_cycles %0d", ready_low);
         if (window_start < 0 || window_end < 0)
             fail("the measured window was not reached");
-        else if (bound > 0 && 1000 * longint'(MEASURED) < longint'(bound) * cycles)
-            fail($sformatf("ingress rate %0.1f per 1000, below %0d", 1000.0 * real'(MEASURED) / real'(cycles), bound));
+        else if (bound > 0 && 1000 * longint'(measured) < longint'(bound) * cycles)
+            fail($sformatf("ingress rate %s per 1000, below %0d", permille(cycles), bound));
 
         if (failures == 0)
             $display("ingress_rate PASS");

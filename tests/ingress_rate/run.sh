@@ -41,7 +41,7 @@ run() {
     timeout 600 "$work/obj_g$group/sim" +verilator+seed+1 "$@" > "$log" 2>&1
     status=$?
     seconds=$(awk "BEGIN { print $(date +%s.%N) - $start }")
-    grep -E '^(G = |FAIL:)' "$log" | sed "s/^/  $name: /"
+    grep -E '^(G = |Refetch|FAIL:)' "$log" | sed "s/^/  $name: /"
     last=$(grep -E '^ingress_rate ' "$log" | tail -n 1)
     case "$last" in
         "ingress_rate PASS") outcome=pass ;;
@@ -54,7 +54,7 @@ run() {
     fi
     rate=$(sed -n 's/^FIGURE ingress_rate_permille //p' "$log" | tail -n 1)
     low=$(sed -n 's/^FIGURE ing_ready_low_cycles //p' "$log" | tail -n 1)
-    figures="$figures$(printf '%-22s %4s %9s %10s %8s %6.1f s' "$name" "$group" "${rate:--}" "${low:--}" \
+    figures="$figures$(printf '%-28s %4s %9s %10s %8s %6.1f s' "$name" "$group" "${rate:--}" "${low:--}" \
         "${outcome%% *}" "$seconds")
 "
     if [ "$expect" = pass ] && [ "$outcome" = pass ]; then
@@ -94,6 +94,24 @@ if build 4; then
     run g4_w15_n14_bound1001 'ingress rate 1000.0 per 1000, below 1001' 4 +wide=15 +narrow=14 +bound=1001
     run g4_w15_n14_corrupt 'W beat 5000 is' 4 +wide=15 +narrow=14 +corrupt_beat=5000
     run g4_w32_n32 'ingress rate [0-9.]* per 1000, below 1000' 4 +wide=32 +narrow=32
+
+    # Three components at width 26 and five at width 7 (27.5 and 8.5 bits a
+    # value, 15.6 on average) in whole groups, measured over 100,000 vectors,
+    # with frees 1 to 40 cycles after the last B and 5% of the chunks
+    # refetched first. The RTL of commit 39df30f loses 1 to 3 cycles with
+    # these seeds, and with about one seed in three of the first forty.
+    run g4_three_w26_n7_s5 pass 4 +wide=26 +narrow=7 +wide_count=3 +vertex_step=4 +measured=100000 \
+        +free_min=1 +free_max=40 +refetch=5 +seed=5
+    run g4_three_w26_n7_s7 pass 4 +wide=26 +narrow=7 +wide_count=3 +vertex_step=4 +measured=100000 \
+        +free_min=1 +free_max=40 +refetch=5 +seed=7
+    run g4_three_w26_n7_s20 pass 4 +wide=26 +narrow=7 +wide_count=3 +vertex_step=4 +measured=100000 \
+        +free_min=1 +free_max=40 +refetch=5 +seed=20
+    run g4_three_w26_n7_s23 pass 4 +wide=26 +narrow=7 +wide_count=3 +vertex_step=4 +measured=100000 \
+        +free_min=1 +free_max=40 +refetch=5 +seed=23
+
+    # One flipped bit in the first R beat must show in the refetched vectors
+    run g4_three_w26_n7_corrupt_read 'rasterizer beat 0 of tag' 4 +wide=26 +narrow=7 +wide_count=3 +vertex_step=4 \
+        +free_min=1 +free_max=40 +refetch=20 +corrupt_read=0
 fi
 
 # Widths 24/6 and 27/3 at G = 8 (24.75/6.75 and 27.75/3.75 bits a value) and
@@ -109,7 +127,7 @@ if build 16; then
     run g16_w15_n15 pass 16 +wide=15 +narrow=15
 fi
 
-echo "run                       G  per 1000  ready low  outcome   time"
+echo "run                             G  per 1000  ready low  outcome   time"
 printf '%s' "$figures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
