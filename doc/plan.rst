@@ -40,7 +40,7 @@ Module                Job                                       Instances
 ``asp_ingress``       Skid register on ``ing_*``, section        ``u_ingress``
                       framing, tag admission
 ``asp_pack_lane``     Delta, zigzag, group width, funnel into    ``lane[0..7].u_lane``
-                      a 128-bit accumulator, 4-word FIFO
+                      a 128-bit accumulator, 8-word FIFO
 ``asp_stage``         Write arbiter and crossbar, bank           ``u_stage``
                       clusters, quad registers
 ``asp_bank``          Bank request register and one SRAM         ``u_stage.bank[0..15]``
@@ -166,7 +166,10 @@ it fills. A beat whose words meet in one quad or bank is read over as many
 cycles as the busiest quad or bank needs, up to four. The average hides the
 spread over the lanes: a component that packs at 28 bits a value needs a
 word every 2.3 cycles from its lane, and the write in every cycle is what
-makes up for picks lost to drain reads and to other lanes.
+makes up for picks lost to drain reads and to other lanes. Lanes whose next
+words go to the same banks can queue behind each other for several cycles,
+and the lane's 8-word output FIFO holds its words meanwhile. The funnel
+takes one value a cycle and cannot make up a cycle in which it waits.
 
 Drain pipeline
 --------------

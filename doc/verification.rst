@@ -308,17 +308,23 @@ builds the block with Verilator at G = 4, 8 and 16 under a small bench of its
 own. The bench enables a ring of 2,048 pages and holds AWREADY, WREADY and
 ARREADY high. Each B is due 16 to 40 cycles after the last W beat of its
 burst, and comes later only when the B before it is due later, because B
-returns in order. Each chunk is freed 16 cycles after the B of its last
-burst, which is after its commit. Meshlets of 64 to 256 vertices and 2 to 8
+returns in order. Each chunk is freed a set number of cycles after the B of
+its last burst, 16 unless ``+free_min`` and ``+free_max`` give a range.
+With ``+refetch`` set, that share of the chunks is refetched before the
+free: the bench serves the AR bursts in order with R beats 8 to 24 cycles
+later and compares every rasterizer beat with the vectors that went in.
+Meshlets of 64 to 256 vertices (a multiple of ``+vertex_step``) and 2 to 8
 attributes, each with its own tag, follow each other with ``ing_valid`` high
-in every cycle. In each section, four components picked at random have every
-group exactly ``+wide`` bits wide and the other four exactly ``+narrow``
-bits. The bench draws the zigzag codes directly, packs the sections itself,
-and checks every W beat and its address, and each lane length against the
-length that its width gives. At the end it reads IRQ_STATUS, STATUS,
-RING_HEAD and RING_TAIL to see that every free was taken. The rate is taken
-over 20,000 vectors after the first 3,000, and a run fails below 1000 per
-1000 unless it is run with ``+bound=0``.
+in every cycle. In each section, ``+wide_count`` components picked at random
+(four unless set) have every group exactly ``+wide`` bits wide and the
+others exactly ``+narrow`` bits. The bench draws the zigzag codes directly,
+packs the sections itself, and checks every W beat and its address, every
+AR, and each lane length against the length that its width gives. At the
+end it reads IRQ_STATUS, STATUS, RING_HEAD and RING_TAIL to see that every
+free was taken. The rate is taken over ``+measured`` vectors (20,000 unless
+set) after the first 3,000, and a run fails below 1000 per 1000 unless it is
+run with ``+bound=0``. A run with no vector, W, B, AR, R, free or rasterizer
+beat for 20,000 cycles ends as broken.
 
 The runs at 2:1 spread unevenly are the check of the throughput
 requirement, which the interface specification (Ingress) states as 2:1 over
@@ -327,39 +333,50 @@ size G give (G w + 6) / G bits a value. At G = 4, 22/7, 24/5 and 26/3 put
 23.5, 25.5 and 27.5 bits a value in the wide components and average 16
 bits. At G = 8 and 16, 24/6 and 27/3 put 24.75 and 27.75 (G = 8) or 24.4 and
 27.4 bits (G = 16) in the wide components and average 15.75 or 15.4 bits.
-The printed runs show how far the rate holds beyond that: 18/11, 20/9 and
-28/1 at G = 4 also average 16 bits (28/1 with 29.5 bits a value in the wide
-components), and 24/8 and 28/4 average 17.5 bits, beyond 2:1. The script must
-also see three runs fail: 15 and 14 with the bound raised to 1001, 15 and 14
-with one expected beat changed, and incompressible data (32 and 32).
+The ``g4_three`` runs put 27.5 bits a value in three components and 8.5 in
+five (15.6 on average), over 100,000 vectors, with frees 1 to 40 cycles
+after the last B and 5% of the chunks refetched. Their four seeds each lost
+2 or 3 cycles with a 4-word lane FIFO, where lanes whose next words went to
+the same staging banks queued there together. The printed runs show how far
+the rate holds beyond the requirement: 18/11, 20/9 and 28/1 at G = 4 also
+average 16 bits (28/1 with 29.5 bits a value in the wide components), and
+24/8 and 28/4 average 17.5 bits, beyond 2:1. The script must also see four
+runs fail: 15 and 14 with the bound raised to 1001, 15 and 14 with one
+expected beat changed, a refetch with one R bit flipped, and incompressible
+data (32 and 32).
 
-The script gave the figures below on the RTL of commit 2ec0520, where a
-lane wrote at most one word every other cycle, and on the RTL of commit
-6d31ea1 onwards, where a lane can write in every cycle. The ``workload`` run
-of the sign-off bench measured 998 per 1000 on the first (18 cycles of
-10,258 with ``ing_ready`` low) and 1000 on the second.
+The script gave these figures on the RTL of commit 82e0362:
 
-================ ==== ========== ================== ================== =========
-Run              G    Widths     2ec0520 per 1000   6d31ea1 per 1000   Required
-                                 (ready low)        (ready low)
-================ ==== ========== ================== ================== =========
-g4_w22_n7        4    22 and 7   989.6 (211)        1000.0 (0)         Yes
-g4_w24_n5        4    24 and 5   970.8 (602)        1000.0 (0)         Yes
-g4_w26_n3        4    26 and 3   941.8 (1,235)      1000.0 (0)         Yes
-g8_w24_n6        8    24 and 6   989.8 (207)        1000.0 (0)         Yes
-g8_w27_n3        8    27 and 3   955.8 (924)        1000.0 (0)         Yes
-g16_w24_n6       16   24 and 6   995.2 (96)         1000.0 (0)         Yes
-g16_w27_n3       16   27 and 3   974.0 (533)        1000.0 (0)         Yes
-g4_w15_n14       4    15 and 14  1000.0 (0)         1000.0 (0)         Yes
-g8_w15_n15       8    15 and 15  1000.0 (0)         1000.0 (0)         Yes
-g16_w15_n15      16   15 and 15  1000.0 (0)         1000.0 (0)         Yes
-g4_w18_n11       4    18 and 11  999.8 (4)          1000.0 (0)         Printed
-g4_w20_n9        4    20 and 9   998.6 (28)         1000.0 (0)         Printed
-g4_w28_n1        4    28 and 1   913.1 (1,903)      1000.0 (0)         Printed
-g4_w24_n8        4    24 and 8   960.7 (819)        1000.0 (0)         Printed
-g4_w28_n4        4    28 and 4   897.5 (2,284)      1000.0 (1)         Printed
-g4_w32_n32       4    32 and 32  719.9 (7,782)      906.6 (2,061)      Must fail
-================ ==== ========== ================== ================== =========
+========================== ==== ========== ================== =========
+Run                        G    Widths     Per 1000           Required
+                                           (ready low)
+========================== ==== ========== ================== =========
+g4_w22_n7                  4    22 and 7   1000.0 (0)         Yes
+g4_w24_n5                  4    24 and 5   1000.0 (0)         Yes
+g4_w26_n3                  4    26 and 3   1000.0 (0)         Yes
+g4_three_w26_n7, 4 seeds   4    26 and 7   1000.00 (0)        Yes
+g8_w24_n6                  8    24 and 6   1000.0 (0)         Yes
+g8_w27_n3                  8    27 and 3   1000.0 (0)         Yes
+g16_w24_n6                 16   24 and 6   1000.0 (0)         Yes
+g16_w27_n3                 16   27 and 3   1000.0 (0)         Yes
+g4_w15_n14                 4    15 and 14  1000.0 (0)         Yes
+g8_w15_n15                 8    15 and 15  1000.0 (0)         Yes
+g16_w15_n15                16   15 and 15  1000.0 (0)         Yes
+g4_w18_n11                 4    18 and 11  1000.0 (0)         Printed
+g4_w20_n9                  4    20 and 9   1000.0 (0)         Printed
+g4_w28_n1                  4    28 and 1   1000.0 (0)         Printed
+g4_w24_n8                  4    24 and 8   1000.0 (0)         Printed
+g4_w28_n4                  4    28 and 4   1000.0 (0)         Printed
+g4_w32_n32                 4    32 and 32  905.8 (2,080)      Must fail
+========================== ==== ========== ================== =========
+
+The seeds of the ``g4_three`` runs were chosen on the 4-word FIFO, so they
+say little about other seeds. Seeds 1 to 80 of the same case each held
+1000.00 on the RTL of commit 82e0362. The bench does not exercise R errors,
+back-pressure on R or on the rasterizer output, the four-entry refetch
+queue, the ring wrap or tag reuse, and a refetched chunk's free waits in
+the block's one-entry free buffer until its refetch ends, so later frees
+then come later than 40 cycles.
 
 Mutants
 -------

@@ -109,6 +109,61 @@ The routed release 1.1 measured 14.57% at SS with its clock tree and
 extracted parasitics, so these placed figures are not comparable with the
 limit. They show that the change moves the ratio by less than 0.05 points.
 
+Lanes meeting on a bank
+-----------------------
+
+With the write in every cycle, ingress still lost cycles at G = 4 when
+three components packed at width 26 (27.5 bits a value) and five at width 7
+(15.6 bits a value on average). Over 100,000 vectors, with frees 1 to 40
+cycles after the last B and 5% of the chunks refetched, 14 of seeds 1 to 40
+lost 1 to 3 cycles. Lanes whose next words go to the same banks in the same
+order (bank 0 of quads 0 to 3, say) walk those banks together and queue at
+each of them, and drain reads of the same banks block them too. A wide lane
+then waited up to 11 cycles for two writes, its 4-word output FIFO filled,
+the merge stage stopped, the slot buffer filled and ``ing_ready`` fell. The
+funnel takes one value a cycle, so such a cycle is never made up.
+
+The output FIFO now holds 8 words (commit 82e0362). The funnel still has
+no spare rate, so the FIFO must cover the queueing, and we measured how far
+it does rather than proving it. ``tests/ingress_rate/run.sh`` runs four of
+the failing seeds of that case (commit 3f491d1). Beside the script, the
+bench ran many seeds at 100,000 vectors. The first rows use the bench of
+commit 3f491d1 with the case above. The other rows used its earlier form,
+with a fixed free delay of 16 cycles, no refetch and meshlets not in whole
+groups, with the number of wide components set at build time:
+
+========================================= ============ ============
+Case (wide x width and narrow x width)    4-word FIFO  8-word FIFO
+========================================= ============ ============
+G = 4, 3 x 26 and 5 x 7, seeds 1-40       14 lose      0 lose
+G = 4, 3 x 26 and 5 x 7, seeds 41-80      \-           0 lose
+Earlier bench, G = 4, 3 x 26 and 5 x 7    14 of 52     0 of 120
+Earlier bench, G = 4, five spreads        \-           0 of 60 each
+Earlier bench, G = 8 and 16, two spreads  \-           0 of 60 each
+Earlier bench, beyond 28 bits, five       \-           0 of 36 each
+========================================= ============ ============
+
+The five spreads at G = 4 are 3 x 26 and 5 x 5, 4 x 26 and 4 x 3, 4 x 24
+and 4 x 5, 2 x 26 and 6 x 10, and 1 x 26 and 7 x 13. At G = 8 and 16 they
+are 3 x 27 and 5 x 8, and 4 x 27 and 4 x 3. Beyond the 28-bit figure, at
+G = 4 with the bound off: 3 x 28 and 5 x 7, 3 x 30 and 5 x 5, 4 x 28 and
+4 x 1, 4 x 30 and 4 x 1, and 2 x 31 and 6 x 8.
+
+Six of the seeds that lose cycles on the 4-word FIFO lose the same cycles
+without refetches and with a fixed free delay. The other figures of the
+RTL change:
+
+================================= ============================ ============================
+Check                             RTL of 39df30f (4 words)     RTL of 82e0362 (8 words)
+================================= ============================ ============================
+Rate test, required runs          1000.0 on every run          1000.0 on every run
+Rate test, three at 26, 4 seeds   999.97 to 999.98 (fail)      1000.00
+Rate, incompressible (32/32)      906.6 (2,061 cycles low)     905.8 (2,080 cycles low)
+Sign-off bench                    16 of 16 items               16 of 16 items
+Synthesis                         116,910 cells, 30,191.5 um2  127,742 cells, 31,620.7 um2
+Flops                             22,269                       24,373
+================================= ============================ ============================
+
 Layout stages
 -------------
 
