@@ -68,8 +68,14 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [dict size $sram_clocks]"
 
 # Port-register branches
-# Registers on port paths get one branch per die edge, so that each edge can
+# Registers on port paths get a branch per die edge, so that each branch can
 # be trimmed to the mean arrival of all registers after the tree is built.
+# An edge with more than 300 such registers gets two, split at the median
+# along the edge. With one branch for the 863 north registers, the tree
+# builder's upper levels spanned the whole edge. On the same placement, the
+# port registers lay up to 46.4 ps from the mean at the end of the tree
+# stage and 47.7 ps on a global route of it, against 28.9 and 32.2 ps with
+# the long edges split.
 # Only registers on the ungated core clock can move to a branch. Clock gates
 # whose enable comes from a port stay on the main tree with their subtrees.
 # The branch root is a BUFx16f, which is not among the tree builder's own
@@ -81,10 +87,9 @@ set port_pins [port_register_pins]
 set branch_nets {}
 set branch_heads {}
 set branch_members {}
+set branch_split 300
 foreach edge {west east north south} {
-    set loads {}
-    set x_sum 0
-    set y_sum 0
+    set entries {}
     dict for {name entry} $port_pins {
         lassign $entry pin_edge pin
         if {$pin_edge ne $edge} {
@@ -95,23 +100,41 @@ foreach edge {west east north south} {
             continue
         }
         lassign [[$iterm getInst] getLocation] x y
-        incr x_sum $x
-        incr y_sum $y
-        lappend loads $pin
-        dict lappend branch_members $edge $name
+        lappend entries [list $x $y $pin $name]
     }
-    if {![llength $loads]} {
+    if {![llength $entries]} {
         continue
     }
-    set location [list [expr {double($x_sum) / [llength $loads] / $dbu}] [expr {double($y_sum) / [llength $loads] / $dbu}]]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $clock_net_name -load_pins $loads \
-        -buffer_name clk_port_$edge -net_name clk_port_$edge -location $location
-    set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
-    [[$net getFirstOutput] getInst] rename clk_port_${edge}_root
-    $net rename clk_port_$edge
-    dict set branch_nets $edge clk_port_$edge
-    dict set branch_heads $edge clk_port_${edge}_root
-    puts [format "Port branch %-5s %5d registers, root at (%.1f, %.1f)" $edge [llength $loads] {*}$location]
+
+    if {[llength $entries] > $branch_split} {
+        set axis [expr {$edge in {north south} ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $entries]
+        set half [expr {[llength $sorted] / 2}]
+        set groups [list ${edge}_1 [lrange $sorted 0 $half-1] ${edge}_2 [lrange $sorted $half end]]
+    } else {
+        set groups [list $edge $entries]
+    }
+    foreach {branch group} $groups {
+        set x_sum 0
+        set y_sum 0
+        set loads {}
+        foreach entry $group {
+            lassign $entry x y pin name
+            incr x_sum $x
+            incr y_sum $y
+            lappend loads $pin
+            dict lappend branch_members $branch $name
+        }
+        set location [list [expr {double($x_sum) / [llength $loads] / $dbu}] [expr {double($y_sum) / [llength $loads] / $dbu}]]
+        insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $clock_net_name -load_pins $loads \
+            -buffer_name clk_port_$branch -net_name clk_port_$branch -location $location
+        set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        [[$net getFirstOutput] getInst] rename clk_port_${branch}_root
+        $net rename clk_port_$branch
+        dict set branch_nets $branch clk_port_$branch
+        dict set branch_heads $branch clk_port_${branch}_root
+        puts [format "Port branch %-7s %5d registers, root at (%.1f, %.1f)" $branch [llength $loads] {*}$location]
+    }
 }
 set off_branch [expr {[dict size $port_pins] - [llength [concat {*}[dict values $branch_members]]]}]
 puts "Port registers left off the branches (gated or on pclk): $off_branch"

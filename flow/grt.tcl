@@ -157,20 +157,26 @@ set figures [list [list grt [stage_figures]]]
 # Port-register clock trim
 # The tree stage trims on estimated wires. On global-route wires the port
 # registers spread again (97.8 ps on the release layout, against 44.0 ps
-# estimated), so the leaves are trimmed once more here.
-file delete -force $build_dir/reports/5_1_grt_trim_congestion.rpt
-global_route -start_incremental
-set snapshot [placement_snapshot]
-trim_port_clocks clk 35.0 $build_dir/reports/5_1_grt_port_trim.rpt
-legalize_edits $snapshot
-# Overflow left here is counted after the last incremental route below.
-global_route -end_incremental -critical_nets_percentage 0 -congestion_iterations 50 \
-    -congestion_report_file $build_dir/reports/5_1_grt_trim_congestion.rpt -allow_congestion
-puts "Overflowing edges after the trim's incremental route: [overflow_count $build_dir/reports/5_1_grt_trim_congestion.rpt]"
-# The trim's edits leave the estimate inconsistent (EST-0104 at the next
-# repair) until it is made again from placement first.
-estimate_parasitics -placement
-estimate_parasitics -global_routing
+# estimated), so the leaves are trimmed once more here, in two rounds, since
+# a moved register's new net is routed only after its round.
+foreach round {1 2} {
+    file delete -force $build_dir/reports/5_1_grt_trim_congestion.rpt
+    global_route -start_incremental
+    set snapshot [placement_snapshot]
+    trim_port_clocks clk 35.0 $build_dir/reports/5_1_grt_port_trim_$round.rpt
+    legalize_edits $snapshot
+    # Overflow left here is counted after the last incremental route below.
+    global_route -end_incremental -critical_nets_percentage 0 -congestion_iterations 50 \
+        -congestion_report_file $build_dir/reports/5_1_grt_trim_congestion.rpt -allow_congestion
+    puts "Overflowing edges after the trim's incremental route: [overflow_count $build_dir/reports/5_1_grt_trim_congestion.rpt]"
+    # The trim's edits leave the estimate inconsistent (EST-0104 at the next
+    # repair) until it is made again from placement first.
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    lappend figures [list trim$round [stage_figures]]
+    puts [format "After trim round %d: setup %.1f ps (slow), hold %.1f ps (fast), port registers up to %.1f ps, %d slew violations" \
+        $round {*}[lindex $figures end 1]]
+}
 
 # Clock buffer input slew
 # The buffers sized up here are legalized and routed round by round, before
@@ -178,10 +184,10 @@ estimate_parasitics -global_routing
 # with the cells around them locked, they overlapped taps and registers.
 # Parasitics from global routing cannot be estimated while an incremental
 # route is open (EST-0005), so each round closes its own.
-# A leaf buffer that the trim takes one size up loads the buffer above it.
-# On the release layout eight such north leaves on one net read up to 388 ps
-# of input slew at the slow corner. A clock buffer whose input slew is over
-# 100 ps has its driver taken one size up, in up to three rounds.
+# On the release layout, eight north leaves that an earlier trim had sized
+# up read up to 388 ps of input slew at the slow corner on one net. A clock
+# buffer whose input slew is over 100 ps has its driver taken one size up,
+# in up to three rounds.
 set clock_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 for {set round 1} {$round <= 3} {incr round} {
     set drivers {}

@@ -9,21 +9,26 @@
 # register on a gated leaf read +97.8 ps. A level of the tree there costs 60
 # to 130 ps, so moving a whole leaf up a level overshoots.
 #
-# This trim works leaf by leaf on the parasitics that are loaded, and only
-# inside the leaf's own gated or free subtree:
-# - a late port register moves alone onto the input net of its leaf buffer,
-#   or of one of the two buffers above it, where the measured arrival of that
-#   net's driver lands it within the trim limit at both corners; a net takes
-#   at most eight moved registers;
-# - the buffer of a leaf whose late registers cannot move goes up one size;
+# This trim works register by register on the parasitics that are loaded,
+# and only inside the register's own gated or free subtree:
+# - a late port register moves onto the input net of its leaf buffer, or of
+#   one of the two buffers above it, where the measured arrival at that
+#   net's pin nearest to it lands it within the trim limit at both corners;
+# - failing that, it moves onto a nearby leaf net of the same subtree whose
+#   registers arrive within the limit, nearest the mean;
 # - an early leaf gets one delay buffer in front of its leaf buffer.
-# Sizing and the delay buffers come first and the register moves last.
-# Returns the names of the nets whose pins moved, which must be routed again; new and
-# resized cells are found by the caller, which also legalizes them.
+# A net takes at most a few moved registers, so that the others on it keep
+# their arrival, and a leaf keeps at least one register. Leaf buffers are
+# not sized up. On two layouts that took the spread from 56.8 to 76.2 ps and
+# from 23.9 to 37.3 ps, because a larger leaf buffer loads the net above it
+# and delays its other leaves.
+# Returns the names of the nets whose pins moved, which must be routed again;
+# new cells are found by the caller, which also legalizes them.
 
-set port_trim_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set port_trim_delay_cell BUFx4f_ASAP7_75t_L
 set port_trim_count 0
+set port_trim_reach 30.0
+set port_trim_net_cap 4
 
 # Port registers of one clock as {pin name: {slow offset, fast offset, iterm}},
 # offsets in ps from the mean arrival of all of that clock's registers
@@ -86,8 +91,70 @@ proc arrival_gain {from_iterm to_iterm} {
     return $gain
 }
 
+# First cell above a clock net that is not a buffer: the clock gate,
+# inverter or port whose subtree the net belongs to
+proc clock_subtree_root {net} {
+    for {set level 0} {$level < 40} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set ports [$net getBTerms]
+            return [expr {[llength $ports] ? "port [[lindex $ports 0] getName]" : "none"}]
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+            return "cell [$inst getName]"
+        }
+        set net [$input getNet]
+    }
+    return none
+}
+
+# Leaf nets of one clock: nets driven by a buffer that clock registers, as
+# {net name: {subtree root, {x y iterm} of each register clock pin}}
+proc clock_leaf_nets {clock_name} {
+    set leaves {}
+    foreach pin [register_clock_pins [get_clocks $clock_name]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $leaves $name]} {
+            dict set leaves $name [list [clock_subtree_root $net] {}]
+        }
+        lassign [$iterm getAvgXY] found x y
+        set entry [dict get $leaves $name]
+        dict set leaves $name [list [lindex $entry 0] [concat [lindex $entry 1] [list [list $x $y $iterm]]]]
+    }
+    return $leaves
+}
+
+# Input pin of a net nearest to a point. A long clock net reaches its far
+# pins well after its driver switches, so a register hung on the net is timed
+# from the pin beside it rather than from the driver.
+proc nearest_input {net x y} {
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $iterm]
+        }
+    }
+    return [lindex $nearest 1]
+}
+
 proc trim_port_clocks {clock_name limit report} {
-    global port_trim_sizes port_trim_delay_cell
+    global port_trim_delay_cell port_trim_reach port_trim_net_cap
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set offsets [port_clock_offsets $clock_name]
@@ -107,7 +174,8 @@ proc trim_port_clocks {clock_name limit report} {
     set moves {}
     set added {}
     set move_cap 8
-    set resized 0
+    set strays {}
+    set nearby 0
     set delayed 0
     set left {}
     dict for {net_name names} $leaves {
@@ -128,9 +196,9 @@ proc trim_port_clocks {clock_name limit report} {
         if {[llength $late]} {
             # The register may move up to three levels, onto the input net
             # of its leaf buffer or of the buffers above it, which is the
-            # same clock behind the same gate. The level whose driver
-            # arrives nearest the mean is taken, if that is within the limit
-            # at both corners. Each net takes at most a few moved registers,
+            # same clock behind the same gate. The level whose pin nearest
+            # the register arrives nearest the mean is taken, if that is
+            # within the limit at both corners. Each net takes at most a few moved registers,
             # so that the others on it keep their arrival.
             set levels {}
             set buffer $driver
@@ -149,13 +217,14 @@ proc trim_port_clocks {clock_name limit report} {
             set stay {}
             foreach name $late {
                 lassign [dict get $offsets $name] slow fast iterm
+                lassign [$iterm getAvgXY] found x y
                 set best {}
                 foreach entry $levels {
                     lassign $entry above source
                     if {[dict exists $added [$above getName]] && [dict get $added [$above getName]] >= $move_cap} {
                         continue
                     }
-                    set gain [arrival_gain $source $iterm]
+                    set gain [arrival_gain [nearest_input $above $x $y] $iterm]
                     if {![llength $gain]} {
                         continue
                     }
@@ -174,17 +243,14 @@ proc trim_port_clocks {clock_name limit report} {
                     lappend stay $name
                 }
             }
-            if {[llength $stay]} {
-                set index [lsearch -exact $port_trim_sizes $master]
-                if {$index < 0 || $index == [llength $port_trim_sizes] - 1} {
-                    lappend left "$net_name: $master has no larger size here, [llength $stay] late registers stay"
-                    continue
-                }
-                set bigger [lindex $port_trim_sizes [expr {$index + 1}]]
-                replace_cell [$driver getName] [lindex [get_lib_cells */$bigger] 0]
-                puts $file [format "%-45s %s to %s for %d late registers" $net_name $master $bigger [llength $stay]]
-                incr resized
+            foreach name $stay {
+                lappend strays $name
             }
+        } elseif {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal]
+                && [string match BUF* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]]} {
+            # A register that an earlier round moved up onto a branch net
+            # and now reads early must not delay the whole branch below it.
+            lappend left "$net_name: early registers on a net that also drives clock buffers"
         } else {
             # Made with the timer's own edit commands: insert_buffer
             # legalizes at once, which on a routed database without a
@@ -208,6 +274,75 @@ proc trim_port_clocks {clock_name limit report} {
         }
     }
 
+    # Nearby leaves
+    # A late register that no level above its leaf can take goes to the leaf
+    # net of its own subtree, within reach, whose nearest register lands it
+    # nearest the mean, if that is within the limit at both corners.
+    if {[llength $strays]} {
+        set reach [expr {round($port_trim_reach * $dbu)}]
+        set leaf_nets [clock_leaf_nets $clock_name]
+        set sinks_left {}
+        dict for {leaf entry} $leaf_nets {
+            dict set sinks_left $leaf [llength [lindex $entry 1]]
+        }
+        foreach move $moves {
+            set old_name [[lindex $move 1] getName]
+            if {[dict exists $sinks_left $old_name]} {
+                dict incr sinks_left $old_name -1
+            }
+        }
+        foreach name $strays {
+            lassign [dict get $offsets $name] slow fast iterm
+            set pin [sta_pin $iterm]
+            set mean_slow [expr {[clock_arrival $pin slow] - $slow}]
+            set mean_fast [expr {[clock_arrival $pin fast] - $fast}]
+            set own [[$iterm getNet] getName]
+            set root [clock_subtree_root [$iterm getNet]]
+            lassign [$iterm getAvgXY] found x y
+            set best {}
+            dict for {leaf entry} $leaf_nets {
+                lassign $entry leaf_root sinks
+                if {$leaf eq $own || $leaf_root ne $root
+                    || ([dict exists $added $leaf] && [dict get $added $leaf] >= $port_trim_net_cap)} {
+                    continue
+                }
+                set nearest {}
+                foreach sink $sinks {
+                    lassign $sink sink_x sink_y sink_iterm
+                    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                    if {$distance <= $reach && (![llength $nearest] || $distance < [lindex $nearest 0])} {
+                        set nearest [list $distance $sink_iterm]
+                    }
+                }
+                if {![llength $nearest]} {
+                    continue
+                }
+                set sink_pin [sta_pin [lindex $nearest 1]]
+                set sink_slow [clock_arrival $sink_pin slow]
+                set sink_fast [clock_arrival $sink_pin fast]
+                if {$sink_slow eq "" || $sink_fast eq ""} {
+                    continue
+                }
+                set new_slow [expr {$sink_slow - $mean_slow}]
+                set new_fast [expr {$sink_fast - $mean_fast}]
+                set worst [expr {max(abs($new_slow), abs($new_fast))}]
+                if {$worst <= $limit && (![llength $best] || $worst < [lindex $best 0])} {
+                    set best [list $worst $leaf $new_slow $new_fast]
+                }
+            }
+            if {![llength $best] || ![dict exists $sinks_left $own] || [dict get $sinks_left $own] <= 1} {
+                lappend left [format "%s: late by %+.1f/%+.1f ps, no leaf within %.0f um takes it" \
+                    $name $slow $fast $port_trim_reach]
+                continue
+            }
+            lassign $best worst leaf new_slow new_fast
+            lappend moves [list $iterm [$iterm getNet] [$block findNet $leaf] $slow $fast $new_slow $new_fast]
+            dict incr added $leaf
+            incr nearby
+            dict incr sinks_left $own -1
+        }
+    }
+
     # Register moves last
     set changed {}
     foreach move $moves {
@@ -223,8 +358,8 @@ proc trim_port_clocks {clock_name limit report} {
     foreach entry $left {
         puts $file "Not trimmed: $entry"
     }
-    puts $file "Leaves beyond the limit: [dict size $leaves]; registers moved: [llength $moves], leaf buffers sized up: $resized, delay buffers: $delayed"
+    puts $file "Leaves beyond the limit: [dict size $leaves]; registers moved: [llength $moves], of them to nearby leaves: $nearby, delay buffers: $delayed"
     close $file
-    puts "Port clock trim: [dict size $leaves] leaves beyond $limit ps, [llength $moves] registers moved, $resized leaf buffers sized up, $delayed delay buffers"
+    puts "Port clock trim: [dict size $leaves] leaves beyond $limit ps, [llength $moves] registers moved ($nearby to nearby leaves), $delayed delay buffers"
     return [dict keys $changed]
 }
