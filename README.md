@@ -43,34 +43,36 @@ Since the release, and not yet laid out or signed off:
   register, so `axi_wready` reaches 7 flops instead of 260
   (`runs/w_port_and_north_band.rst`).
 * A pack lane can write a word into the staging store in every cycle, and
-  a write that a drain read blocks is picked again at once. With 2:1 data
-  spread unevenly over the components (four at 23.5 and four at 8.5 bits a
-  value) the RTL before this change (commit 2ec0520) measured 989.6 per
-  1000 at G = 4, and the current RTL 1000 up to 28 bits a value in a component at G = 4, 8 and 16
-  (`runs/ingress_rate.rst`). The interface specification (Ingress) now
-  defines 2:1 over the lane data of the meshlets as a whole.
+  a write that a drain read blocks is picked again at once. Its output FIFO
+  holds 8 words, which cover the waits when lanes queue at the same banks.
+  With 2:1 data spread unevenly over the components, the RTL of commit
+  2ec0520 measured 989.6 per 1000 at G = 4 (four components at 23.5 bits a
+  value), and the 4-word FIFO of commit 39df30f lost 2 or 3 cycles in
+  100,000 vectors on four seeds with three components at 27.5 bits a value.
+  The current RTL holds 1000 on every run of `tests/ingress_rate/run.sh`
+  and on seeds 1 to 80 of the three-wide case (`runs/ingress_rate.rst`).
+  The interface specification (Ingress) defines 2:1 over the lane data of
+  the meshlets as a whole and names what else can hold ingress back.
+* The FIFO added 2,104 flops: synthesis gives 127,742 cells and
+  31,620.7 um2, against 116,910 and 30,191.5 um2 before. At the outline
+  fixed at RTL freeze the utilization check now reads **57.11%** against
+  the starting 54% (plus or minus 1 point), so it fails.
 * The GDS step draws every SRAM M4 pin 48 nm long, so a pin without a wire
   meets the M4 minimum; on the placed floorplan no short pin shape is left
   (`scripts/check_macro_pins.py`).
-* The layout of the current RTL and flow is built from commit 7722943
-  (branch `release-1.2`); the later commits on `main` change a comment in
-  `rtl/asp_stage.v`, a stage unit-test check and documents, and their
-  synthesis gives the same netlist apart from the source-file paths in its
-  attributes. Its global-route stage ended with setup -14.9 ps at SS and
-  hold +0.9 ps at FF after the incremental route, and with the port
-  registers up to 76.2 ps from the mean clock arrival at FF against the
-  50 ps limit (`runs/ingress_rate.rst`). Its detailed route was stopped
-  in the third pass (5,148 markers after the second), because it could not
-  end within the machine's session; it held 47 GB resident with up to
-  18 GB more in swap. The drain read now reaches the staging picks, a path that
-  had 8.7 ps of slack after the clock tree (design review, S1). Global
-  placement now stops its routability rounds below a target density of
-  0.80, after one run diverged above it.
-* A clock ECO stage for the port-register spread on the routed layout is
-  on the branch `clock-eco` and has not run on a routed layout; the flow
-  does not use it.
-* CI passed on a fresh clone of commit a249696 in 1,982 s, niced beside a
-  flow run; the commits after it change documents and records only.
+* The clock tree gives each long edge two port-register branches, and the
+  global-route trim moves late port registers to nearby leaves instead of
+  sizing leaf buffers up (`runs/ingress_rate.rst`).
+* The layout of the current RTL and flow is being built on the branch
+  `release-1.2`. Its detailed route, ECO, final stage, GDS and sign-off run
+  have not run. The drain read now reaches the staging picks, a path that
+  had 8.7 ps of slack after the clock tree on the layout of commit 7722943
+  (design review, S1).
+* Sign-off's mutant check on the current RTL passed (96.7% of all, 85.0% of
+  control mutants by the own bench) with one survivor: the pack lane's
+  `select_first` set instead of held while its funnel waits, which only a
+  wait inside a group shows, and the 8-word FIFO made such waits rare in
+  the bench.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
@@ -80,13 +82,13 @@ outline.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 on the bench workload, whose half is spread unevenly, and at G = 4, 8 and 16 up to 28 bits a value in a component; the RTL of commit 2ec0520, before the change, measures 998 on that workload | bench on the current RTL, `tests/ingress_rate/run.sh` |
+| Ingress rate at 2:1 compression | 1000 per 1000 cycles | 1000 on the bench workload, whose half is spread unevenly, and at G = 4, 8 and 16 up to 28 bits a value in a component, three components at 27.5 bits over 100,000 vectors included; the RTL of commit 2ec0520 measures 998 on that workload | bench on the current RTL, `tests/ingress_rate/run.sh` |
 | Bench runs passing | all | 15 of 15 items | release 1.1 run |
 | Line and branch coverage | 90% and 90% | pass (3 of 3 items) | release 1.1 run |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 (93.3% and 85.0% by the own bench alone), one survivor listed below | release 1.0 run |
 | Drain access, every bank | at most 5 cycles | 4 register stages on the final netlist, 4 cycles on every read in the RTL | release 1.1 run, `tests/drain_latency/run.sh` |
 | Cells | at most 144,000 | 105,060 by the sign-off count (buffers and ties aside); 117,510 synthesized | release 1.0 run |
-| Utilization at the outline | 54% | 54.48% | release 1.1 run, `scripts/check_utilization.tcl` |
+| Utilization at the outline | 54% | 54.48%; **57.11%** on the current RTL | release 1.1 run and this RTL's synthesis, `scripts/check_utilization.tcl` |
 | Setup, slow corner | no negative slack | **-113.7 ps**, 139 endpoints, -2.23 ns in all | release 1.1 run |
 | Setup, typical and fast corners | no negative slack | pass | release 1.1 run |
 | Hold, every corner | no negative slack | **-7.6 ps at FF** (9 endpoints), func and shift alike | release 1.1 run |
