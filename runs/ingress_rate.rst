@@ -294,6 +294,62 @@ trial with 4 threads on the same database, stopped early, held 16.7 GB at
 at the same point after 4.7 min. Fewer threads therefore do not keep the
 route out of swap.
 
-Not run on the new RTL when this record was last written: detailed routing
-to its end, the ECO and final stages, the GDS and the sign-off run. The
-path family of S1 was not timed on global-route parasitics.
+The layout of commit 7722943 was not routed to its end. The 8-word FIFO
+changed the RTL after it, so it is replaced by the layout below.
+
+Layout of the 8-word FIFO
+-------------------------
+
+The flow ran from synthesis on the branch ``release-1.2`` (8 threads), first
+at commit 82e0362 up to placement and then at commit 91e4892, whose clock
+tree and global-route stages changed. Ideas for both stages were judged
+beforehand on a fresh global route of a clock-tree database, with
+``pin_access`` and ``global_route`` as in the stage (4 threads each).
+
+Port branches
+~~~~~~~~~~~~~
+
+The tree stage of commit 82e0362 ran on the new placement (A), beside the
+same stage with the west and north edges split at the median into two
+branches each (B), since the 863 north registers hung on one branch whose
+upper levels spanned the whole edge:
+
+=============================================== ============ ============
+Figure                                          A, one       B, split
+=============================================== ============ ============
+Port registers from the mean, tree stage        46.4 ps      28.9 ps
+Leaves the leaf trim held late                  30           3
+Setup WNS after the tree stage, SS              -33.6 ps     -43.4 ps
+Setup TNS after the tree stage, SS              -1,012 ps    -246 ps
+Hold WNS after the tree stage, FF               -5.2 ps      -19.0 ps
+Fresh global route: port registers              47.7 ps      32.2 ps
+Fresh global route: setup WNS, SS               -162.6 ps    -79.6 ps
+Fresh global route: hold WNS, FF                -36.4 ps     -20.6 ps
+=============================================== ============ ============
+
+B was taken into the flow (commit 91e4892). Its rerun at 8 threads gave
+the same tree stage figures as the 4-thread trial.
+
+Global-route trim
+~~~~~~~~~~~~~~~~~
+
+On the clock-tree database of commit 7722943, the trim as it stood took
+the port registers from 56.8 to 76.2 ps by sizing 25 leaf buffers up. With
+the sizing replaced by moves to nearby leaves, one round took them from
+56.8 to 54.1 ps. A second round then put a delay buffer in front of a north
+branch buffer that carried registers moved up in the first round, and the
+spread went to 177 ps, so a delay buffer now goes only in front of a leaf
+that drives no clock buffer.
+
+Layer adjustments
+~~~~~~~~~~~~~~~~~
+
+The first pass of the detailed route of commit 7722943 left 22,843 of its
+40,727 markers on M2. A fresh global route of that clock-tree database with
+the M2 and M3 adjustments raised from 0.50 and 0.35 to 0.65 and 0.45 put
+28% less wire on M2 and 12% less on M3 (1.4% more wire in all, no
+overflow), but read setup at -146.4 ps against -58.3 ps and the port
+registers at 83.0 ps against 56.8 ps. The adjustments were left as they
+are. Their effect on the detailed route was not measured.
+
+
