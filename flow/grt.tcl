@@ -256,6 +256,32 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 lappend figures [list incr [stage_figures]]
 
+# Repair after the incremental route
+# The incremental route gives the repairs' cells new wires, and on the layout
+# of commit 91e4892 it left setup at -60.2 ps, on an output whose NAND2 now
+# drove a longer wire, and hold at -6.7 ps. Up to two more rounds repair on
+# those wires and route their own changes again.
+for {set round 1} {$round <= 2} {incr round} {
+    if {[worst_slack -max -scene slow] >= 0.0 && [worst_slack -min -scene fast] >= 0.0
+            && [sta::max_slew_violation_count] == 0} {
+        break
+    }
+    global_route -start_incremental
+    set snapshot [placement_snapshot]
+    repair_electrical 25
+    repair_setup -setup_margin 10 -repair_tns 100 -max_passes 1 -skip_buffer_removal
+    repair_hold 10
+    legalize_edits $snapshot
+    global_connect
+    file delete -force {*}[glob -nocomplain $build_dir/reports/5_1_grt_congestion*.rpt]
+    global_route -end_incremental -critical_nets_percentage 0 -congestion_iterations 50 \
+        -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt \
+        -allow_congestion
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    lappend figures [list incr$round [stage_figures]]
+}
+
 set overflow [overflow_count $build_dir/reports/5_1_grt_congestion.rpt]
 if {$overflow} {
     write_db $build_dir/5_1_grt_congested.odb

@@ -29,6 +29,11 @@ set port_trim_delay_cell BUFx4f_ASAP7_75t_L
 set port_trim_count 0
 set port_trim_reach 30.0
 set port_trim_net_cap 4
+# A branch net can be long: on the layout of commit 91e4892 the registers
+# moved up onto the south branch's first net read 177.2 ps of clock slew at
+# the slow corner. A register only moves where the pin beside it has at most
+# this slew.
+set port_trim_slew 45.0
 
 # Port registers of one clock as {pin name: {slow offset, fast offset, iterm}},
 # offsets in ps from the mean arrival of all of that clock's registers
@@ -154,7 +159,7 @@ proc nearest_input {net x y} {
 }
 
 proc trim_port_clocks {clock_name limit report} {
-    global port_trim_delay_cell port_trim_reach port_trim_net_cap
+    global port_trim_delay_cell port_trim_reach port_trim_net_cap port_trim_slew
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set offsets [port_clock_offsets $clock_name]
@@ -224,7 +229,11 @@ proc trim_port_clocks {clock_name limit report} {
                     if {[dict exists $added [$above getName]] && [dict get $added [$above getName]] >= $move_cap} {
                         continue
                     }
-                    set gain [arrival_gain [nearest_input $above $x $y] $iterm]
+                    set nearest [nearest_input $above $x $y]
+                    if {[get_property [sta_pin $nearest] slew_max] > $port_trim_slew} {
+                        continue
+                    }
+                    set gain [arrival_gain $nearest $iterm]
                     if {![llength $gain]} {
                         continue
                     }
@@ -318,6 +327,9 @@ proc trim_port_clocks {clock_name limit report} {
                     continue
                 }
                 set sink_pin [sta_pin [lindex $nearest 1]]
+                if {[get_property $sink_pin slew_max] > $port_trim_slew} {
+                    continue
+                }
                 set sink_slow [clock_arrival $sink_pin slow]
                 set sink_fast [clock_arrival $sink_pin fast]
                 if {$sink_slow eq "" || $sink_fast eq ""} {
