@@ -25,7 +25,8 @@ workload       Sustained ingress at 2:1, half the meshlets with the lane data
 stalls         Random back-pressure on every port, AXI_ID change while waiting
 wrap           Minimum ring, stalls for space, wrap and lazy frees
 largest        Largest meshlet with a slow W channel, staging store full, and
-               four WREADY stalls long enough to fill the W FIFO
+               four WREADY stalls long enough to fill the W FIFO, then the
+               ``backlog`` rounds
 errors         B and R errors, IRQ_STATUS, ERR_ADDR and ERR_TAG
 frees          Free order, frees against refetches, tag reuse, retry beats,
                one-vector meshlets of one tag back to back and one cycle
@@ -41,7 +42,38 @@ collisions     Bank and quad conflicts, uneven lane streams, section hand-over,
 w_port         W port entries: a 400-cycle WREADY stall, a 200-beat train with
                WREADY high, WREADY alternating, a core reset with both
                entries full
+backlog        Wide meshlets at full rate with AWREADY, WREADY or B held back
+               until every pack lane holds its 512 staging words and ingress
+               stops, then released. Sign-off runs it inside ``largest``,
+               because the sign-off tool takes at most twelve runs.
 ============== ===============================================================
+
+The ``backlog`` run has three rounds of two meshlets, each of 256 vertices
+and four attributes, sent with ``ing_valid`` high in every cycle. Every group
+of every component is exactly 32, 29 or 31 bits wide, one width a round, so
+the eight lanes fill at one pace. The rounds hold AWREADY low, WREADY low and
+the B responses back in turn. The data is wide because at most eight sections
+can be open (interface specification, Ingress), and at 2:1 nine sections of
+128 vertices give a lane fewer than 300 words. Ingress must stop, with
+``ing_ready`` low for 200 cycles, and then take nothing more for 2,000
+cycles. By then the vectors taken must hold at least 520 words of every lane
+stream, which are the 512 staging words of a lane and its 8-word output FIFO
+(design plan, section Staging store), so every lane waits in the middle of
+its stream. The write side is then let go, and every W beat, refetch and free
+is checked as in the other runs. On the RTL of commit 28e7b1d every lane
+stopped at 526 or 527 words. The run takes 1.3 s of Verilator time alone,
+and ``largest`` with the rounds took 2.2 s in the sign-off bench run.
+
+A pack lane funnel that stalls in the middle of a group must keep its
+first-of-group flag. On a copy of that RTL, made outside the repository, in
+which the flag of lane 5 (``select_first``) is set whenever the select stage
+does not advance, each of the three rounds writes wrong W data. The
+``backlog`` run fails first at W beat 97 of its second meshlet (tag 1),
+4,775.5 ns into the run, and ``largest`` fails in its rounds. The bench
+without the rounds passes all twelve runs on that copy, and the unchanged RTL
+passes every run. The three checks of the rounds were each seen to fail on a
+copy of the bench, with no part of the write side held, with the word bound
+raised to 528, and with the hold ended halfway through.
 
 Every run also applies three rules that follow the tag and ring state the
 bench has set up:

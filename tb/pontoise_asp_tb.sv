@@ -595,6 +595,44 @@ module pontoise_asp_tb;
         index_case(name, vertices * attributes, beat_count);
     endtask
 
+    // Every group of every lane stream is exactly width bits wide, so that the
+    // eight lanes fill their staging words at one pace. The zigzag codes are
+    // drawn with their top bit at width - 1 and turned back into values.
+    task automatic make_even_chunk(input string name, input int tag, input int vertices, input int attributes,
+                                   input int width);
+        int beat_count;
+        logic [31:0] top;
+        if (vector_total + vertices * attributes > MAX_VECTORS || beat_total + 140 * attributes * 2 > MAX_BEATS) begin
+            fail({"chunk ", name, " does not fit the bench arrays"});
+            return;
+        end
+        top = 32'd1 << (width - 1);
+        for (int attribute = 0; attribute < attributes; attribute++)
+            for (int vertex = 0; vertex < vertices; vertex++) begin
+                logic [271:0] vector;
+                int index;
+                index = vector_total + attribute * vertices + vertex;
+                vector = '0;
+                for (int component = 0; component < 8; component++) begin
+                    logic [31:0] code;
+                    logic [31:0] delta;
+                    logic [31:0] previous;
+                    code = (next_random() & (top - 32'd1)) | top;
+                    delta = (code >> 1) ^ {32{code[0]}};
+                    previous = vertex % 128 == 0 ? 32'd0 : vectors[index - 1][32 * component +: 32];
+                    vector[32 * component +: 32] = previous + delta;
+                end
+                vector[263:256] = 8'(tag);
+                vector[267:264] = 4'(attribute);
+                vector[268] = vertex == vertices - 1;
+                vector[269] = vertex == vertices - 1 && attribute == attributes - 1;
+                vectors[index] = vector;
+            end
+        pack_chunk(vector_total, vertices, attributes, tag, beat_count);
+        chunk_words[chunk_total] = {8'(tag), 16'(beat_count)};
+        index_case(name, vertices * attributes, beat_count);
+    endtask
+
     // The bench packer must agree with the beats of a case before its own chunks are trusted.
     task automatic check_packer(input string name);
         for (int number = 0; number < case_chunks[name]; number++) begin
@@ -1973,6 +2011,12 @@ module pontoise_asp_tb;
         if (w_full_stalls < 4)
             fail($sformatf("only %0d of 4 W stalls ended with %0d beats owed", w_full_stalls, W_BUFFERED));
         check_drained();
+
+        // The bench list is at its limit of twelve runs, so this one also
+        // carries the backlog rounds.
+        backlog_rounds();
+        check_drained();
+        apb_expect(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
     endtask
 
     // Injected B and R errors.
@@ -3012,6 +3056,125 @@ module pontoise_asp_tb;
         check_drained();
     endtask
 
+    // Whole words of each lane stream in the vectors taken so far, from
+    // meshlet first on. A section cut short at ingress counts its complete
+    // words only.
+    task automatic lane_words_taken(input int first, output int words [8]);
+        for (int lane = 0; lane < 8; lane++)
+            words[lane] = 0;
+        for (int number = first; number < send_list.size(); number++) begin
+            int chunk;
+            int vertices;
+            chunk = send_list[number];
+            vertices = chunk_vertices[chunk];
+            for (int offset = 0; offset < chunk_vectors[chunk]; offset += vertices)
+                for (int section = 0; section < vertices; section += 128) begin
+                    int count;
+                    int taken;
+                    count = vertices - section < 128 ? vertices - section : 128;
+                    taken = seq_accepted[number] - offset - section;
+                    if (taken > count)
+                        taken = count;
+                    if (taken > 0)
+                        for (int lane = 0; lane < 8; lane++) begin
+                            logic [STREAM_BITS-1:0] bits;
+                            int length;
+                            pack_stream(chunk_first_vector[chunk] + offset + section, taken, lane, bits, length);
+                            words[lane] = words[lane] + (taken < count ? length - 1 : length);
+                        end
+                end
+        end
+    endtask
+
+    // Backlog: one part of the write side is held off while wide meshlets
+    // stream at full rate, until ingress stops, and then let go. The vectors
+    // taken must fill every lane's 512 staging words and its 8-word output
+    // FIFO, so that each pack lane waits in the middle of its stream. Each
+    // round holds another part and uses another group width. Needs an
+    // enabled, drained ring and the rasterizer model on.
+    localparam int BACKLOG_STOP = 200;
+    localparam int BACKLOG_HOLD = 2000;
+    localparam int BACKLOG_WORDS = 520;
+
+    task automatic backlog_rounds();
+        int widths [3] = '{32, 29, 31};
+        string held [3] = '{"AWREADY", "WREADY", "B"};
+        for (int round = 0; round < 3; round++)
+            for (int number = 0; number < 2; number++)
+                make_even_chunk($sformatf("even%0d_%0d", round, number), unused_tag(0), 256, 4, widths[round]);
+        fabric_settings(100, 100, 100, 100, 20, 20, 20, 20);
+        ras_ready_pct = 100;
+        for (int round = 0; round < 3; round++) begin
+            int first;
+            int words [8];
+            int least;
+            int most;
+            longint start;
+            longint stopped;
+            longint accepted_before;
+            longint taken;
+
+            // hold, then stream
+            if (round == 0)
+                aw_ready_pct <= 8'd0;
+            else if (round == 1)
+                w_ready_pct <= 8'd0;
+            else
+                b_hold <= 1'b1;
+            accepted_before = accept_count;
+            first = send_list.size();
+            for (int number = 0; number < 2; number++)
+                void'(send_case($sformatf("even%0d_%0d", round, number)));
+            ing_stop = send_list.size();
+
+            // ingress stops
+            start = cycle;
+            stopped = 0;
+            while (stopped < BACKLOG_STOP && cycle < start + 20000) begin
+                @(posedge clk);
+                if (ing_seq < ing_stop && seq_accepted[first] > 0 && !ing_valid)
+                    fail("ing_valid fell while the backlog built up");
+                stopped = ing_valid && !ing_ready ? stopped + 1 : 0;
+            end
+            if (stopped < BACKLOG_STOP) begin
+                fail($sformatf("ingress never stopped with %s held", held[round]));
+            end else begin
+                taken = accept_count;
+                wait_cycles(BACKLOG_HOLD);
+                if (accept_count != taken || ing_ready)
+                    fail($sformatf("ingress took %0d vectors with %s held after it had stopped", accept_count - taken,
+                                   held[round]));
+                lane_words_taken(first, words);
+                least = words[0];
+                most = words[0];
+                for (int lane = 1; lane < 8; lane++) begin
+                    least = words[lane] < least ? words[lane] : least;
+                    most = words[lane] > most ? words[lane] : most;
+                end
+                $display("backlog: %s held, ingress stopped after %0d vectors holding %0d to %0d words of each lane stream",
+                         held[round], taken - accepted_before, least, most);
+                if (least < BACKLOG_WORDS)
+                    fail($sformatf("ingress stopped with only %0d words of a lane stream taken, at least %0d expected",
+                                   least, BACKLOG_WORDS));
+            end
+
+            // let go
+            aw_ready_pct <= 8'd100;
+            w_ready_pct <= 8'd100;
+            b_hold <= 1'b0;
+            wait_all_done(100000);
+        end
+    endtask
+
+    task automatic run_backlog();
+        power_up_reset(1'b0);
+        program_ring(BASE_A, 128);
+        auto_settings(1, 100, 2);
+        backlog_rounds();
+        check_drained();
+        apb_expect(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
+    endtask
+
     //--------------------------------------------------------------------
     // Main
     //--------------------------------------------------------------------
@@ -3044,6 +3207,7 @@ module pontoise_asp_tb;
             "registers":  run_registers();
             "collisions": run_collisions();
             "w_port":     run_w_port();
+            "backlog":    run_backlog();
             default:      fail({"unknown test ", test_name});
         endcase
         finish_run();
