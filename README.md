@@ -64,15 +64,24 @@ Since the release, and not yet laid out or signed off:
   global-route trim moves late port registers to nearby leaves instead of
   sizing leaf buffers up (`runs/ingress_rate.rst`).
 * The layout of the current RTL and flow is being built on the branch
-  `release-1.2`. Its detailed route, ECO, final stage, GDS and sign-off run
-  have not run. The drain read now reaches the staging picks, a path that
-  had 8.7 ps of slack after the clock tree on the layout of commit 7722943
-  (design review, S1).
-* Sign-off's mutant check on the current RTL passed (96.7% of all, 85.0% of
-  control mutants by the own bench) with one survivor: the pack lane's
+  `release-1.2`. Its first global-route stage (commit 91e4892) met setup
+  (+7.7 ps at SS) and hold (+10.0 ps at FF) before its incremental route and
+  ended at -60.2 ps and -6.7 ps after it, with the port registers up to
+  42.3 ps from the mean clock arrival against 50 ps, and one register at
+  177.2 ps of clock-pin slew, which a trim move had put on a long branch net.
+  The stage now repairs again after its incremental route, and the trim
+  moves no register to a pin with more than 45 ps of slew (commit cf6f653).
+  Its detailed route, ECO, final stage, GDS and sign-off run have not run.
+  The drain read now reaches the staging picks, a path that had 8.7 ps of
+  slack after the clock tree on the layout of commit 7722943 (design
+  review, S1); it was not timed on the new layout.
+* Sign-off's mutant check on the 8-word FIFO passed (96.7% of all, 85.0%
+  of control mutants by the own bench) with one survivor: the pack lane's
   `select_first` set instead of held while its funnel waits, which only a
-  wait inside a group shows, and the 8-word FIFO made such waits rare in
-  the bench.
+  wait inside a group shows. The bench's `largest` run now ends with
+  backlog rounds that fill every lane's staging quota, and they fail on an
+  RTL copy with that mutation (`doc/verification.rst`).
+* CI passed on the landing of commit c745cb8 in 2,114 s.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
