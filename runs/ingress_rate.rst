@@ -353,3 +353,25 @@ registers at 83.0 ps against 56.8 ps. The adjustments were left as they
 are. Their effect on the detailed route was not measured.
 
 
+Global-route stage
+~~~~~~~~~~~~~~~~~~
+
+The stage of commit 91e4892, from ``reports/grt.rpt``:
+
+::
+
+    After grt    setup  -139.6 ps (slow), hold   -33.7 ps (fast), port registers up to  48.0 ps, 473 slew violations
+    After trim2  setup  -139.6 ps (slow), hold   -33.7 ps (fast), port registers up to  42.6 ps, 473 slew violations
+    After setup  setup    10.1 ps (slow), hold   -33.7 ps (fast), port registers up to  42.3 ps, 0 slew violations
+    After hold   setup     7.7 ps (slow), hold    10.0 ps (fast), port registers up to  42.3 ps, 0 slew violations
+    After incr   setup   -60.2 ps (slow), hold    -6.7 ps (fast), port registers up to  42.3 ps, 0 slew violations
+    Largest register clock-pin slew: 177.2 ps at u_axi.w_data0[58]$_DFFE_PN_/CLK
+
+Design-rule repair added 1,439 buffers and hold repair 893. The incremental
+route after the repairs gave new wires to their cells, and the worst path,
+from ``u_axi.w_read_select[2]`` to ``axi_wdata[164]``, then had a NAND2x1
+driving 15.9 fF with 205.5 ps of slew. The trim's first round moved seven
+AXI W data registers up onto the south branch's first net, where the
+largest clock-pin slew of the stage, 177.2 ps, was read. Commit cf6f653
+repairs again after the incremental route, in up to two rounds, and keeps
+the trim's moves to pins with at most 45 ps of slew.
