@@ -442,6 +442,16 @@ the bars of 85% and 70%. The sign-off command's lines for the second run:
     97,control,caught,"pontoise_asp_tb.test=workload,idle_gates,clone_gates", ... u_commit.tag_awake
     109,control,survived,, ... u_axi.w_pop
 
+On the RTL of commit 82e0362 (8-word lane FIFO), the same check drew a new
+set. Without the ``backlog`` rounds it left mutant 93 alive, the pack lane's
+``select_first`` set instead of held while its select stage waits. With them,
+in a run of ``--only design,bench,coverage,mutants``, every mutant drawn was
+caught, 96.7% of all and 90.0% of control ones by the own bench alone:
+
+::
+
+    93,control,caught,test=largest,"rtl/asp_pack_lane.v:235: lane[5].u_lane.select_first stuck at 1 in 'if (select_go) begin', ..."
+
 Caught by the new tests
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -75,12 +75,12 @@ Since the release, and not yet laid out or signed off:
   The drain read now reaches the staging picks, a path that had 8.7 ps of
   slack after the clock tree on the layout of commit 7722943 (design
   review, S1); it was not timed on the new layout.
-* Sign-off's mutant check on the 8-word FIFO passed (96.7% of all, 85.0%
-  of control mutants by the own bench) with one survivor: the pack lane's
-  `select_first` set instead of held while its funnel waits, which only a
-  wait inside a group shows. The bench's `largest` run now ends with
-  backlog rounds that fill every lane's staging quota, and they fail on an
-  RTL copy with that mutation (`doc/verification.rst`).
+* Sign-off's mutant check on the 8-word FIFO left one survivor: the pack
+  lane's `select_first` set instead of held while its funnel waits, which
+  only a wait inside a group shows. The bench's `largest` run now ends with
+  backlog rounds that fill every lane's staging quota, and with them the
+  check caught every mutant drawn (96.7% of all and 90.0% of control ones by
+  the own bench alone; `doc/verification.rst`).
 * CI passed on the landing of commit c745cb8 in 2,114 s.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
