@@ -375,3 +375,27 @@ AXI W data registers up onto the south branch's first net, where the
 largest clock-pin slew of the stage, 177.2 ps, was read. Commit cf6f653
 repairs again after the incremental route, in up to two rounds, and keeps
 the trim's moves to pins with at most 45 ps of slew.
+
+The stage of commit cf6f653, run again from the same clock-tree database:
+
+::
+
+    After grt    setup  -139.6 ps (slow), hold   -33.7 ps (fast), port registers up to  48.0 ps, 473 slew violations
+    After trim2  setup  -139.6 ps (slow), hold   -41.8 ps (fast), port registers up to  46.8 ps, 473 slew violations
+    After hold   setup     6.3 ps (slow), hold    10.0 ps (fast), port registers up to  47.0 ps, 0 slew violations
+    After incr   setup   -60.3 ps (slow), hold     2.8 ps (fast), port registers up to  47.0 ps, 4 slew violations
+    After incr1  setup     5.7 ps (slow), hold    10.0 ps (fast), port registers up to  47.0 ps, 0 slew violations
+    Largest register clock-pin slew: 174.0 ps at u_stage.bank[11].u_bank.wdata[16]$_DFF_P_/CLK
+
+One round of repair after the incremental route met setup and hold on
+global-route wires. With the slew limit, the trim moved four registers to
+nearby leaves and none up a level, and the port registers end 3.0 ps inside
+the 50 ps limit, which leaves little for the detailed route. The largest
+clock-pin slew is now on a bank's data registers. Its leaf net has 11 sinks
+within 22 x 7 um, driven by a BUFx24, and reads 23.0 ps of slew on
+placement estimates, so its 174.0 ps on global-route parasitics was not
+traced. The report gives only the largest figure, so whether the first
+run had it too is not known.
+
+Not run on this layout when this record was last written: detailed
+routing, the ECO and final stages, the GDS and the sign-off run.

@@ -63,18 +63,17 @@ Since the release, and not yet laid out or signed off:
 * The clock tree gives each long edge two port-register branches, and the
   global-route trim moves late port registers to nearby leaves instead of
   sizing leaf buffers up (`runs/ingress_rate.rst`).
-* The layout of the current RTL and flow is being built on the branch
-  `release-1.2`. Its first global-route stage (commit 91e4892) met setup
-  (+7.7 ps at SS) and hold (+10.0 ps at FF) before its incremental route and
-  ended at -60.2 ps and -6.7 ps after it, with the port registers up to
-  42.3 ps from the mean clock arrival against 50 ps, and one register at
-  177.2 ps of clock-pin slew, which a trim move had put on a long branch net.
-  The stage now repairs again after its incremental route, and the trim
-  moves no register to a pin with more than 45 ps of slew (commit cf6f653).
-  Its detailed route, ECO, final stage, GDS and sign-off run have not run.
-  The drain read now reaches the staging picks, a path that had 8.7 ps of
-  slack after the clock tree on the layout of commit 7722943 (design
-  review, S1); it was not timed on the new layout.
+* The layout of the current RTL and flow is built on the branch
+  `release-1.2` up to its global-route stage (commit cf6f653). That stage
+  ends with setup +5.7 ps at SS and hold +10.0 ps at FF on global-route
+  wires, after a second round of repair that its incremental route made
+  necessary (the first round ended at -60.3 ps). The port registers reach
+  47.0 ps from the mean clock arrival against the 50 ps limit, and one bank
+  data register reads 174.0 ps of clock-pin slew at SS (23.0 ps on
+  placement estimates, cause not traced) (`runs/ingress_rate.rst`). Its
+  detailed route, ECO, final stage, GDS and sign-off run have not run. The
+  drain read now reaches the staging picks, a path that had 8.7 ps of slack
+  after the clock tree on the layout of commit 7722943 (design review, S1).
 * Sign-off's mutant check on the 8-word FIFO left one survivor: the pack
   lane's `select_first` set instead of held while its funnel waits, which
   only a wait inside a group shows. The bench's `largest` run now ends with
