@@ -80,7 +80,8 @@ Since the release, and not yet laid out or signed off:
   backlog rounds that fill every lane's staging quota, and with them the
   check caught every mutant drawn (96.7% of all and 90.0% of control ones by
   the own bench alone; `doc/verification.rst`).
-* CI passed on the landing of commit c745cb8 in 2,114 s.
+* CI passed on a fresh clone of commit 5785757 in 2,024 s, niced beside a
+  flow run; the commits after it change records and the README only.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
