@@ -397,5 +397,25 @@ placement estimates, so its 174.0 ps on global-route parasitics was not
 traced. The report gives only the largest figure, so whether the first
 run had it too is not known.
 
+A fresh global route of the stage's database, timed on its own (4
+threads), read differently from the stage's own incremental route: setup
+-59.0 ps at SS, hold -19.7 ps at FF, the port registers up to 30.8 ps, and
+21.4 ps of clock-pin slew at ``u_stage.bank[11].u_bank.wdata[16]``. The
+figures at that register and of the port spread therefore depend on how
+the router lays the clock wires, and only the detailed route will settle
+them. On that route the staging-pick path family of S1 (design review)
+had these worst slacks at SS:
+
+=============================================== ============
+Endpoints                                       Slack
+=============================================== ============
+Lane pick flags (``picked``, 8)                 +52.7 ps
+Bank write selects (``write_select``, 128)      +9.7 ps
+Next word targets (``next_target``, 128)        +257.1 ps
+=============================================== ============
+
+The worst runs from ``u_commit.rd_hit_q[9]`` to
+``u_stage.bank[1].write_select[5]``.
+
 Not run on this layout when this record was last written: detailed
 routing, the ECO and final stages, the GDS and the sign-off run.

@@ -69,11 +69,13 @@ Since the release, and not yet laid out or signed off:
   wires, after a second round of repair that its incremental route made
   necessary (the first round ended at -60.3 ps). The port registers reach
   47.0 ps from the mean clock arrival against the 50 ps limit, and one bank
-  data register reads 174.0 ps of clock-pin slew at SS (23.0 ps on
-  placement estimates, cause not traced) (`runs/ingress_rate.rst`). Its
-  detailed route, ECO, final stage, GDS and sign-off run have not run. The
-  drain read now reaches the staging picks, a path that had 8.7 ps of slack
-  after the clock tree on the layout of commit 7722943 (design review, S1).
+  data register reads 174.0 ps of clock-pin slew at SS. A fresh global
+  route of the same database reads 30.8 ps and 21.4 ps for these two, and
+  setup -59.0 ps, so the figures depend on how the clock and data wires are
+  laid (`runs/ingress_rate.rst`). Its detailed route, ECO, final stage, GDS
+  and sign-off run have not run. The drain read now reaches the staging
+  picks (design review, S1); on that fresh route its worst path into the
+  bank write selects has 9.7 ps of slack at SS.
 * Sign-off's mutant check on the 8-word FIFO left one survivor: the pack
   lane's `select_first` set instead of held while its funnel waits, which
   only a wait inside a group shows. The bench's `largest` run now ends with
