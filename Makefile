@@ -179,11 +179,14 @@ signoff: $(BUILD)/6_final.gds
 	echo "own checks: exit status $$(cat $(BUILD)/own_checks.status), log $(BUILD)/logs/own_checks.log"; \
 	test $$verdict = 0 && test "$$(cat $(BUILD)/own_checks.status)" = 0
 
-# Floorplan note figures from the build of a release run, which it does not
-# rebuild: make floorplan-note FLOORPLAN_RUN='release 1.2 run (commit 1234567)'
+# Figures of the floorplan note and the scan and power tables of the
+# integration notes, from the build of a release run after make signoff,
+# which it does not rebuild:
+# make floorplan-note FLOORPLAN_RUN='release 1.2 run (commit 1234567)'
 .PHONY: floorplan-note
 floorplan-note:
-	FLOORPLAN_DB=$(BUILD)/6_final.odb FLOORPLAN_NOTE=doc/floorplan.rst $(OPENROAD) scripts/floorplan_tables.tcl
+	FLOORPLAN_DB=$(BUILD)/6_final.odb FLOORPLAN_NOTE=doc/floorplan.rst INTEGRATION_NOTE=doc/integration.rst \
+	    $(OPENROAD) scripts/floorplan_tables.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -15,25 +15,24 @@ The block is delivered as the layout of release 1.1 (run record "Release
 that layout. Its run record describes its floorplan as the same as that of
 release 1.0.
 
-The outline, pin, grid and clock tree tables are from the final database of
-the release 1.0 run (commit 9d594a3, run record "Release 1.0"), which is not
-signed off either. They were printed by ``scripts/floorplan_tables.tcl``, and
-they can be printed again from any later database with::
-
-    FLOORPLAN_DB=build/pontoise_asp/6_final.odb openroad -exit -no_init scripts/floorplan_tables.tcl
-
-The bank placement, the clock arrival at the registers, the drain latency
-and the idle power are kept in this note, and the other notes refer to it
-for them. After a release run, one command prints them from the build of
-that run into the text between the generated markers of this note, with
-the run named::
+The outline, the bank placement, the pins, the grid, the clock tree, the
+clock arrival at the registers, the drain latency and the idle power are
+kept in this note, and the other notes refer to it for them. Every figure
+of the layout stands in a table between generated markers. After a release
+run, one command prints them all from the build of that run, with the run
+named, together with the scan and power tables of the Pontoise-ASP
+integration notes::
 
     make floorplan-note FLOORPLAN_RUN='release 1.2 run (commit 1234567)'
 
-It reads the final database, the final stage's clock report, the port
-reports of the hand-off views and the logs of the drain latency and idle
-power checks. It stops without writing when one of them is missing,
-incomplete or older than the database.
+It reads the final database, the logs of the floorplan stage, the
+utilization check, the scan shift, drain latency and idle power checks, the
+final stage's clock report, the port reports of the hand-off views and the
+report of the sign-off run. It stops without writing when one of them is
+missing or incomplete, or when a log of the final checks is older than the
+database. The database tables alone can be printed from any database with::
+
+    FLOORPLAN_DB=build/pontoise_asp/6_final.odb openroad -exit -no_init scripts/floorplan_tables.tcl
 
 .. generated run: printed by make floorplan-note
 
@@ -46,9 +45,11 @@ own build.
 ============================ ==================================================
 Figures                      Run
 ============================ ==================================================
-Bank placement               release 1.0 run (commit 9d594a3, run record
-                             "Release 1.0"), printed from its final database
-                             by ``scripts/floorplan_tables.tcl``
+Outline, bank placement,     release 1.0 run (commit 9d594a3, run record
+pins, grid, clock tree       "Release 1.0"), printed from its final database
+                             by ``scripts/floorplan_tables.tcl``; the outline
+                             areas from its floorplan stage and its
+                             utilization check
 Clock arrival, reference     release run of the RTL freeze (commit c669460),
 registers                    from the hand-off views built on its final
                              database (run record "Hand-off views of the
@@ -69,9 +70,15 @@ Outline
 -------
 
 The outline was fixed at RTL freeze, by the method of the design plan
-(section Floorplan). In the release 1.0 run the floorplan stage read
-15,755.8 um2 of synthesized cells, 1,619.2 um2 of scan growth (22,211 flops)
-and 14,747.0 um2 of macros.
+(section Floorplan). The utilization check compares the utilization at the
+outline, with taps, against the specification's target. The final
+database's utilization is higher, because placement repair, the clock tree
+and hold repair come on top of the synthesized netlist.
+
+.. generated outline: printed by make floorplan-note
+
+In the release 1.0 run the floorplan stage read 15,755.8 um2 of synthesized
+cells, 1,619.2 um2 of scan growth (22,211 flops) and 14,747.0 um2 of macros.
 
 ============================== =========================================
 Item                           Value
@@ -86,9 +93,7 @@ Utilization, final database    57.6% (the sign-off cell area,
                                19,545.7 um2, and the macros)
 ============================== =========================================
 
-The last figure is higher because placement repair, the clock tree and
-the tree stage's hold repair (12,345 cells) come on top of the synthesized
-netlist.
+.. generated outline end
 
 Macros
 ------
@@ -155,6 +160,8 @@ Pins are spread evenly over the core's span of their edge, in port order,
 on the 0.048 um track grid. The span runs from the centre of the first pin
 to the centre of the last, along the edge.
 
+.. generated pins: printed by make floorplan-note
+
 ===== ==== ===== ================ ========== ==========================================
 Edge  Pins Layer Span (um)        Pitch (um) Ports
 ===== ==== ===== ================ ========== ==========================================
@@ -164,13 +171,21 @@ North 672  M5    9.852 to 267.516 0.384      ``axi_*``
 South 124  M5    5.820 to 271.500 2.160      ``apb_*``, ``scan_*``, clocks and resets
 ===== ==== ===== ================ ========== ==========================================
 
+.. generated pins end
+
 Power grid and bump sites
 -------------------------
 
 Rails on M1 and M2 follow the rows. Straps on M5 and M6 run over cells and
 macros alike, narrow M7 straps join M6 to M8, and the M8 and M9 mesh carries
-power only. The M9 straps are the block's supply pins. The grid of the
-release 1.0 run:
+power only. The M9 straps are the block's supply pins. The pitch is between
+straps of one net, and "First" is the centre of the first strap of each
+rail. The shader engine feeds the grid at bump sites 50 um apart for each
+rail, VDD at x, y = 25 + 50i and VSS 25 um further in both directions, which
+puts 24 VDD and 20 VSS sites over the die. The grid script stops if a site
+does not lie on an M9 strap of its rail.
+
+.. generated grid: printed by make floorplan-note
 
 ===== ========== ========== ========== ================ =========== ===========
 Layer Direction  Width (um) Pitch (um) First, VDD / VSS VDD straps  VSS straps
@@ -184,35 +199,38 @@ M8    horizontal 1.800      10.000     9.160 / 4.160    22          22
 M9    vertical   1.800      10.000     15.000 / 10.000  27          27
 ===== ========== ========== ========== ================ =========== ===========
 
-The pitch is between straps of one net, and "First" is the centre of the
-first strap of each rail. The shader engine feeds the grid at bump sites 50
-um apart for each rail, VDD at x, y = 25 + 50i and VSS 25 um further in both
-directions, which puts 24 VDD and 20 VSS sites over the die. In the release
-1.0 run all 24 VDD and all 20 VSS sites lie on an M9 strap of their rail,
-and the grid script stops if one does not. The IR drop of this grid is in
-the Pontoise-ASP integration notes, section Power and IR drop.
+24 of the 24 VDD sites and 20 of the 20 VSS sites lie on an M9 strap of
+their rail.
+
+.. generated grid end
+
+The IR drop of this grid is in the Pontoise-ASP integration notes, section
+Power and IR drop.
 
 Clock tree
 ----------
 
-The clock tree described here is the one built in the release 1.0 run. The
-design plan (section Clock tree) replaces it with a central trunk, a 4 x 4
-grid of taps and unit gates cloned per placement cluster, which has not
-been built yet.
+The tree builder grows one ``clk`` tree of BUFx12 buffers under a BUFx24
+root from the pin on the south edge, with sink clustering, and balances its
+levels across the unit clock gates of the RTL, which hang on that tree as
+placed. The design plan (section Clock tree) describes a central trunk, a
+4 x 4 grid of taps and unit gates cloned per placement cluster, which has
+not been built. Three parts are built by the project's own tree stage:
 
-The tree builder grew one ``clk`` tree of BUFx12 and BUFx24 buffers from the
-pin on the south edge, with sink clustering, and balanced its levels across
-the 203 clock gates of the RTL. The gates hang on that tree as placed.
-Three parts were built by the project's own tree stage:
-
-* Port registers on the free-running clock hang on one branch per die edge,
+* Port registers on the free-running clock hang on a branch per die edge,
   each with a BUFx16f root at the centroid of its registers, trimmed so that
-  its registers arrive near the mean of all registers.
+  its registers arrive near the mean of all registers. An edge with more
+  than 300 such registers gets two branches, split at the median along the
+  edge.
 * Each SRAM clock pin is taken off the tree before it is built and tapped
   back through its own BUFx6f, so that the macro clock leads the registers
   that drive its inputs by about 40 ps.
 * Far sinks of a slow clock net are split off under a BUFx12 at their
   centroid.
+
+.. generated tree: printed by make floorplan-note
+
+The tree of the release 1.0 run, which had one branch per edge:
 
 ====== ========= ====== ===== ======= =========== =============
 Clock  Registers Macros Gates Buffers Dummy loads Buffer levels
@@ -235,6 +253,8 @@ west         (6.2, 110.7)     61        544
 east         (266.7, 118.0)   36        175
 south        (108.4, 220.1)   11        14
 ============ ================ ========= =========
+
+.. generated tree end
 
 Clock arrival at the registers
 ------------------------------
@@ -272,11 +292,11 @@ Clock    Corner Mean (ps) Skew (ps) Port registers from the mean (ps)
 The bank clusters S0 to S15 differ by 37.8 ps in their mean arrival at the
 slow corner.
 
-.. generated clock end
-
 In the sign-off run of the RTL freeze the largest register clock-pin slew
 was 79.8 ps at TT, and 23 of 21,621 register clock pins exceeded the
 sign-off limit of 60 ps.
+
+.. generated clock end
 
 Drain latency
 -------------
@@ -316,12 +336,9 @@ Every bank is within the limit of 5 cycles.
 
 .. generated drain end
 
-The slack of the drain paths was not reported on its own. The setup check
-of the release 1.0 run failed by up to 30.3 ps at SS on six endpoints. The
-five that its setup report lists are AXI read-data input registers
-(``u_axi.rdata_q``), which are not on the drain path, and the sixth is not
-named there. The SRAM stage rests on the macros' typical-only view, so its
-timing budget is an estimate.
+The slack of the drain paths is not reported on its own. The sign-off slack
+check times them with every other path of the block. The SRAM stage rests
+on the macros' typical-only view, so its timing budget is an estimate.
 
 Idle power
 ----------
@@ -341,13 +358,13 @@ TT     13.26%                       8.29             62.47
 ====== ============================ ================ =====================
 
 The clock network is 4.84 of the 8.03 mW of idle standard-cell power at SS.
+In the release 1.0 run the check first stopped on two SAIF entries whose net
+names carry the source file's path, which OpenSTA's SAIF reader cannot read,
+and it was run again on the same final database once it left such entries
+out. The macros are left out of the ratio, so it does not rest on their
+power estimates.
 
 .. generated idle end
 
 The idle power check leaves out the SAIF entries whose net names carry the
-source file's path, which OpenSTA's SAIF reader cannot read, and counts
-them. In the release 1.0 run the check first stopped on two such entries,
-and it was run again on the same final database once it left them out.
-
-The macros are left out of the ratio, so it does not rest on their power
-estimates.
+source file's path and counts them.

@@ -78,9 +78,13 @@ floorplan note, section Clock arrival at the registers.
 Two limits of the model matter at the top. Liberty holds one delay for each
 arc, and the clock-to-output arcs take the late one, so hold at the block's
 outputs reads better at the top than it is. The output arcs are also rebuilt
-from the tables of the port's driver, and they came out slower than the
-block's own paths on the release database, by up to 46 ps at ``apb_irq``
-(an INVx1 drives it) on the slow corner. That makes setup at the outputs pessimistic.
+from the tables of the port's driver, so a weak driver makes the model's
+output arc slower than the block's own path, which makes setup at the
+outputs pessimistic. The port reports of the views (``make views``) give
+both slacks for each port group and corner. On the views of the RTL
+freeze's release run (run record "Hand-off views of the release
+database"), the largest such difference was 46 ps at ``apb_irq``, which an
+INVx1 drives, on the slow corner.
 
 Parasitics
 ----------

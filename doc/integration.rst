@@ -9,10 +9,18 @@ on. The ports and their behaviour are specified in the Pontoise-ASP
 interface, and the floorplan, macro and pin placement in the Pontoise-ASP
 floorplan note.
 
-Figures come from the release 1.0 run (commit 9d594a3, run record
-"Release 1.0") unless a row says otherwise. That run is not signed off. Power and IR figures rest on
-estimates of the SRAM macros' power, and timing through the macros on their
-typical-only view, so they are estimates.
+Power and IR figures rest on estimates of the SRAM macros' power, and
+timing through the macros on their typical-only view, so they are
+estimates. Each figure of a layout names its run.
+
+.. generated run: printed by make floorplan-note
+
+The scan and power tables below have not been printed by ``make
+floorplan-note`` yet. Until the next release run they are typed in from the
+release 1.0 run (commit 9d594a3, run record "Release 1.0"), which is not
+signed off, and that run will print them again from its own build.
+
+.. generated run end
 
 Clocks
 ------
@@ -103,13 +111,11 @@ held at 0 in ``func``. The resets are bounded to one core period from the
 pin and carry no hold check.
 
 The specification keeps the port registers within 50 ps of the mean
-arrival of their clock. In the release 1.0 run ``pclk`` held that (16.8 ps
-at SS), but 86 of the 1,357 ``clk`` port registers did not, up to 101.1 ps at
-SS (``u_axi.entry[5].data[79]``), so the parent must not yet rely on the full
-budgets at the AXI edge. In that run six AXI read-data inputs missed setup
-by up to 30.3 ps at SS, and five ports (``ras_free_ready``, ``ras_req_ready``,
-``scan_in[15]``, ``scan_out[12]`` and one more) reach logic without a
-buffer.
+arrival of their clock. The spread of the delivered layout is in the
+Pontoise-ASP floorplan note (section Clock arrival at the registers). Where
+sign-off finds it over that limit, or a port path short of its budget, the
+README lists the item as open, and the parent must not rely on the full
+budget of the ports concerned.
 
 Power and IR drop
 -----------------
@@ -123,16 +129,21 @@ must place each instance so that its bump grid has this phase. A slot whose
 grid has another phase, or a mirrored instance, needs a new offset for the
 block's M9 straps.
 
+.. generated power: printed by make floorplan-note
+
 ================================ ============================== =====================================
-Power at TT, one instance        Value                          Run
+Power at TT, one instance        Value                          Source
 ================================ ============================== =====================================
-Sustained window of the workload 123.2 mW, 60.7 mW of it macros idle power check, release 1.0 run
-Whole workload, average          90.0 mW                        sign-off power check, release 1.0
-Idle window                      11.1 mW, 2.84 mW of it macro   idle power check, release 1.0 run
+Sustained window of the workload 123.2 mW, 60.7 mW of it macros idle power check
+Whole workload, average          90.0 mW                        sign-off power check
+Idle window                      11.1 mW, 2.84 mW of it macro   idle power check
                                  leakage
 ================================ ============================== =====================================
 
-The macro figures are estimates.
+The macro figures are estimates. The four instances draw about 493 mW at TT
+in the sustained window and about 44 mW when idle.
+
+.. generated power end
 
 The specification allows a static IR drop of 3% on VDD and on VSS, on a grid
 shared with the shader engine. The drops of the levels add, so the block's
@@ -157,32 +168,34 @@ Scan
 Each instance has 16 full-scan chains, from ``scan_in[i]`` to
 ``scan_out[i]``. No chain crosses a clock domain.
 
-======== ======== ==================== =====================================
-Chains   Clock    Flops per chain      Run
-======== ======== ==================== =====================================
-0 to 14  ``clk``  1,474 (1,475 on 2,   release 1.0 run
-                  7 and 12)
-15       ``pclk`` 98                   release 1.0 run
-======== ======== ==================== =====================================
+.. generated scan: printed by make floorplan-note
+
+======== ======== ==============================
+Chains   Clock    Flops per chain
+======== ======== ==============================
+0 to 14  ``clk``  1,474 (1,475 on 2, 7, 12)
+15       ``pclk`` 98
+======== ======== ==============================
+
+The scan shift check passed on the final netlist.
+
+.. generated scan end
 
 In shift mode ``scan_mode`` is 1, which bypasses the reset synchronizers,
 ``rst_n`` and ``prst_n`` are held high, no APB transfer is made, and
 ``scan_en`` = 1 selects the scan inputs. Both clocks run at 100 MHz. Every
 scan flop passes its inverted output to the next, so ``scan_out[i]`` shows
 the bit that entered ``scan_in[i]`` as many cycles earlier as the chain has
-flops, inverted when that number is odd. The scan shift check passed all 16
-chains on the final netlist of the release 1.0 run. In the same run the
-shift-mode hold report names no ``scan_en`` path among its worst paths; its
-worst are the same register-to-register paths as in ``func`` (-76.5 ps at
-FF). Not every failing shift path was read.
+flops, inverted when that number is odd. Sign-off times ``shift`` for setup and
+hold beside ``func`` in its slack check.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into
 ``build/pontoise_asp/views/``. It depends on the GDS, so it runs the whole
-flow first where needed. The release 1.0 run built them and read each back
-with ``make check-views``.
+flow first where needed. ``make signoff`` builds them and reads each back
+with ``make check-views`` among its own checks.
 
 ====================== ============================== ====================================
 View                   File                           Built by ``make views``
@@ -219,9 +232,8 @@ them. For the parent this means:
   reaches the other three too, so the parent should assert ``prst_n`` of one
   instance only outside its core resets, or reset all four at power-up.
 * IR drop. Each instance sits under its own shader engine's bump sites and
-  takes its own share of that engine's 3%. In the sustained window the four
-  draw about 493 mW at TT, and about 44 mW when idle (estimates, from the
-  figures above).
+  takes its own share of that engine's 3%. Their power together is given
+  in section Power and IR drop.
 * Scan. The four instances bring 64 chains. ``scan_en`` and ``scan_mode``
   can be shared. A parent that joins chains across instances must join
   ``clk`` chains only with ``clk`` chains, and chain 15 only with chain 15,

@@ -49,6 +49,14 @@ proc paragraph {text} {
     return [join $lines "\n"]
 }
 
+# A figure with thousands separators and the given decimals, as the notes
+# write figures
+proc group_digits {value {decimals 0}} {
+    set text [format "%.*f" $decimals $value]
+    while {[regsub {^(-?\d+)(\d{3})} $text {\1,\2} text]} {}
+    return $text
+}
+
 proc print_table {titles rows} {
     puts [rst_table $titles $rows]
     puts ""
@@ -70,14 +78,67 @@ proc read_log {path} {
     return $lines
 }
 
-# Floorplan note
-# With FLOORPLAN_NOTE set, the bank placement, clock arrival, drain latency
-# and idle power of the build are also written into that note, each between
-# its two generated markers. Every input is read before the database, and
-# the note is written only once all of them have parsed.
+# Hand-off notes
+# With FLOORPLAN_NOTE set, the figures of the build are written into that
+# note, each table between its two generated markers, and with
+# INTEGRATION_NOTE set into the integration notes as well. Every input is
+# read before the notes are written, and a note is written only once all of
+# them have parsed.
 set note_file [expr {[info exists ::env(FLOORPLAN_NOTE)] ? $::env(FLOORPLAN_NOTE) : ""}]
-set note_blocks {run banks clock drain idle}
+set integration_file [expr {[info exists ::env(INTEGRATION_NOTE)] ? $::env(INTEGRATION_NOTE) : ""}]
+set note_blocks {run outline banks pins grid tree clock drain idle}
+set integration_blocks {run scan power}
 set generated [dict create]
+set generated_integration [dict create]
+
+# Lines of a note, after a check that each block has one pair of markers
+proc note_lines {file blocks} {
+    if {![file isfile $file]} {
+        fail "$file is missing"
+    }
+    set handle [open $file]
+    set lines [split [read -nonewline $handle] "\n"]
+    close $handle
+    foreach name $blocks {
+        set begin [lsearch -all -exact $lines ".. generated $name: printed by make floorplan-note"]
+        set end [lsearch -all -exact $lines ".. generated $name end"]
+        if {[llength $begin] != 1 || [llength $end] != 1 || $end <= $begin} {
+            fail "$file needs exactly one pair of generated markers for '$name'"
+        }
+    }
+    return $lines
+}
+
+# Generated text into a note, through a copy so that a failed write leaves
+# the note as it was
+proc write_note {file lines blocks text} {
+    foreach name $blocks {
+        set begin [lsearch -exact $lines ".. generated $name: printed by make floorplan-note"]
+        set end [lsearch -exact $lines ".. generated $name end"]
+        set lines [lreplace $lines [expr {$begin + 1}] [expr {$end - 1}] "" {*}[split [dict get $text $name] "\n"] ""]
+    }
+    set handle [open $file.new w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    file rename -force $file.new $file
+}
+
+# A log of a stage before the final one, from the same build folder as the
+# database. It is older than the database by nature, so only its presence is
+# checked.
+proc read_stage_log {path} {
+    if {![file isfile $path]} {
+        fail "$path is missing"
+    }
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    return $lines
+}
+
+if {$note_file eq "" && $integration_file ne ""} {
+    fail "INTEGRATION_NOTE is written only together with FLOORPLAN_NOTE"
+}
 if {$note_file ne ""} {
     if {![info exists ::env(FLOORPLAN_RUN)] || [string trim $::env(FLOORPLAN_RUN)] eq ""} {
         fail "FLOORPLAN_RUN must name the run that made the build, such as 'release 1.2 run (commit 1234567)'"
@@ -85,28 +146,102 @@ if {$note_file ne ""} {
     if {![file isfile $db_file]} {
         fail "$db_file is missing"
     }
-    if {![file isfile $note_file]} {
-        fail "$note_file is missing"
-    }
-    set handle [open $note_file]
-    set note_lines [split [read -nonewline $handle] "\n"]
-    close $handle
-    foreach name $note_blocks {
-        set begin [lsearch -all -exact $note_lines ".. generated $name: printed by make floorplan-note"]
-        set end [lsearch -all -exact $note_lines ".. generated $name end"]
-        if {[llength $begin] != 1 || [llength $end] != 1 || $end <= $begin} {
-            fail "$note_file needs exactly one pair of generated markers for '$name'"
-        }
+    set note_lines [note_lines $note_file $note_blocks]
+    if {$integration_file ne ""} {
+        set integration_lines [note_lines $integration_file $integration_blocks]
     }
     set build_dir [file dirname [file normalize $db_file]]
     set drain_dir [file join $project_dir [expr {[info exists ::env(DRAIN_WORK)] ? $::env(DRAIN_WORK) : "build/drain_latency"}]]
     set power_dir [file join $project_dir [expr {[info exists ::env(POWER_WORK)] ? $::env(POWER_WORK) : "build/idle_power"}]]
 
+    set scan_dir [file join $project_dir [expr {[info exists ::env(SCAN_WORK)] ? $::env(SCAN_WORK) : "build/scan_shift"}]]
+    set signoff_report [file join $project_dir [expr {[info exists ::env(SIGNOFF_REPORT)] ? $::env(SIGNOFF_REPORT) : "build/signoff/pontoise_asp/report.json"}]]
+    set run_name [string trim $::env(FLOORPLAN_RUN)]
+
     # Run
-    dict set generated run [paragraph "The bank placement, clock arrival, drain latency and idle power\
-        tables were printed by ``make floorplan-note`` from the build of the [string trim $::env(FLOORPLAN_RUN)].\
-        They come from its final database, the final stage's clock report, the port reports of the\
-        hand-off views and the logs of the drain latency and idle power checks."]
+    dict set generated run [paragraph "Every table between generated markers in this note was printed by\
+        ``make floorplan-note`` from the build of the $run_name: from its final database, the logs of its\
+        floorplan stage and of the utilization check, the final stage's clock report, the port reports of\
+        the hand-off views and the logs of the drain latency and idle power checks."]
+    dict set generated_integration run [paragraph "The scan and power tables between generated markers were\
+        printed by ``make floorplan-note`` from the build of the $run_name: from the logs of its scan shift\
+        and idle power checks and the report of its sign-off run. The clock arrival, the port-register\
+        spread, the bank placement, the drain latency and the idle ratio of the same run are in the\
+        Pontoise-ASP floorplan note."]
+
+    # Outline: what the floorplan stage read, and the utilization check
+    set report $build_dir/logs/2_1_floorplan.log
+    set outline {}
+    foreach line [read_stage_log $report] {
+        if {[regexp {^  cells\s+([\d.]+) um2 \(synthesized\)$} $line -> value]} {
+            dict set outline cells $value
+        } elseif {[regexp {^  scan growth\s+([\d.]+) um2 \((\d+) flops} $line -> value flops]} {
+            dict set outline scan $value
+            dict set outline flops $flops
+        } elseif {[regexp {^  macros\s+([\d.]+) um2$} $line -> value]} {
+            dict set outline macros $value
+        } elseif {[regexp {^  core .* um2 \(([\d.]+)% utilization\)$} $line -> value]} {
+            dict set outline utilization $value
+        }
+    }
+    foreach key {cells scan flops macros utilization} {
+        if {![dict exists $outline $key]} {
+            fail "$report gives no '$key' figure of the outline"
+        }
+    }
+    set report $build_dir/logs/own_checks.log
+    set check {}
+    foreach line [read_log $report] {
+        if {[regexp {^FIGURE utilization_pct ([\d.]+)$} $line -> value]} {
+            dict set check value $value
+        } elseif {[regexp {^(PASS|FAIL): utilization [\d.]+% is (?:more than|within) ([\d.]+) points (?:from|of) ([\d.]+)%$} \
+                $line -> verdict tolerance target]} {
+            dict set check verdict $verdict
+            dict set check target "$target% +- $tolerance"
+        }
+    }
+    if {[dict size $check] != 3} {
+        fail "$report has no utilization figure or verdict, so the utilization check did not finish"
+    }
+
+    # Scan chains of the final netlist, from the scan shift check
+    set report $scan_dir/design/run.log
+    set chains {}
+    set summary {}
+    foreach line [read_log $report] {
+        if {[regexp {^\s*(\d+)\s+(\d+)\s+(\d+)\s+\S+ \.\.\. \S+$} $line -> chain length inversions]} {
+            dict set chains $chain $length
+        } elseif {[regexp {^(\d+) passed, (\d+) failed$} $line -> passed failed]} {
+            set summary [list $passed $failed]
+        }
+    }
+    if {[dict size $chains] != 16 || $summary eq ""} {
+        fail "$report gives [dict size $chains] of 16 chains or no summary line, so the scan shift check did not finish"
+    }
+    if {[lindex $summary 1] != 0} {
+        set shifted "failed on [lindex $summary 1] of [expr {[lindex $summary 0] + [lindex $summary 1]}] checks"
+    } else {
+        set shifted "passed"
+    }
+    set lengths {}
+    for {set chain 0} {$chain < 15} {incr chain} {
+        dict lappend lengths [dict get $chains $chain] $chain
+    }
+    set common [lindex [lsort -integer -index 1 -decreasing [lmap {length list} $lengths {list $length [llength $list]}]] 0 0]
+    set others {}
+    dict for {length list} $lengths {
+        if {$length != $common} {
+            lappend others "[group_digits $length] on [join $list {, }]"
+        }
+    }
+    set text [group_digits $common]
+    if {[llength $others]} {
+        append text " ([join $others {; }])"
+    }
+    set rows [list [list "0 to 14" ``clk`` $text] [list 15 ``pclk`` [group_digits [dict get $chains 15]]]]
+    set text [rst_table {Chains Clock {Flops per chain}} $rows]
+    append text "\n\n" [paragraph "The scan shift check $shifted on the final netlist."]
+    dict set generated_integration scan $text
 
     # Clock arrival at the reference registers of the port budgets, early and
     # late without derates, from the sessions that write the timing models
@@ -133,6 +268,7 @@ if {$note_file ne ""} {
     set report $build_dir/reports/6_final_clock.rpt
     set tree {}
     set clusters {}
+    set clock_slew {}
     foreach line [read_log $report] {
         if {[regexp {^(clk|pclk)\s+(slow|fast)\s+\d+\s+(-?[\d.]+)\s+-?[\d.]+\s+-?[\d.]+\s+([\d.]+)\s+(\d+)\s+([\d.]+)$} \
                 $line -> clock corner mean skew ports spread]} {
@@ -142,6 +278,8 @@ if {$note_file ne ""} {
             dict set tree $clock $corner [list $mean $skew $spread]
         } elseif {[regexp {^clk\s+slow\s+([\d.]+) ps between cluster means:} $line -> spread]} {
             set clusters $spread
+        } elseif {[regexp {^Largest register clock-pin slew: ([\d.]+) ps at (\S+)$} $line -> slew slew_pin]} {
+            set clock_slew [list $slew $slew_pin]
         }
     }
     set rows {}
@@ -158,6 +296,12 @@ if {$note_file ne ""} {
     }
     append text "\n\n" [rst_table {Clock Corner {Mean (ps)} {Skew (ps)} {Port registers from the mean (ps)}} $rows]
     append text "\n\n" [paragraph "The bank clusters S0 to S15 differ by $clusters ps in their mean arrival at the slow corner."]
+    if {$clock_slew eq ""} {
+        fail "$report gives no register clock-pin slew"
+    }
+    append text "\n\n" [paragraph "The largest register clock-pin slew in the same report, the worse of the\
+        slow and fast corners, is [lindex $clock_slew 0] ps at ``[lindex $clock_slew 1]``. Sign-off judges\
+        the clock-pin slew at TT against its own limit (sign-off report, clocks check)."]
     dict set generated clock $text
 
     # Drain latency: register stages on the final netlist, cycles in the RTL
@@ -226,12 +370,15 @@ if {$note_file ne ""} {
     set ratio {}
     set parasitics {}
     set verdict {}
+    set dropped {}
     foreach line [read_log $report] {
         if {[regexp {^FIGURE idle_power_ratio_pct ([\d.]+)$} $line -> value]} {
             dict set ratio SS $value
         } elseif {[regexp {^FIGURE idle_power_ratio_typical_pct ([\d.]+)$} $line -> value]} {
             dict set ratio TT $value
-        } elseif {[regexp {^(standard cells|Clock)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)$} $line -> group \
+        } elseif {[regexp {^(sustain|idle) window: (\d+) SAIF entries with a path in their name left out$} $line -> window count]} {
+            dict set dropped $window $count
+        } elseif {[regexp {^(standard cells|Clock|Macro|Total)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)$} $line -> group \
                 slow_full slow_idle typical_full typical_idle]} {
             dict set power $group [list $slow_full $slow_idle $typical_full $typical_idle]
         } elseif {[regexp {^Parasitics: (.*)$} $line -> parasitics]} {
@@ -259,7 +406,44 @@ if {$note_file ne ""} {
     set text [rst_table [list Corner "Idle ratio (limit $limit% at SS)" {Idle window (mW)} {Sustained window (mW)}] $rows]
     append text "\n\n" [paragraph [format "The clock network is %.2f of the %.2f mW of idle standard-cell power at SS." \
         [lindex [dict get $power Clock] 1] $slow_idle]]
+    if {[dict size $dropped] != 2} {
+        fail "$report does not count the SAIF entries left out of both windows"
+    }
+    append text "\n\n" [paragraph "The check left out [dict get $dropped sustain] SAIF entries of the sustained\
+        window and [dict get $dropped idle] of the idle window, whose net names carry the source file's path,\
+        which OpenSTA's SAIF reader cannot read. The macros are left out of the ratio, so it does not rest\
+        on their power estimates."]
     dict set generated idle $text
+
+    # Power of one instance at TT for the integration notes: both windows
+    # from the idle power check, the whole workload from the sign-off run
+    foreach group {Macro Total} {
+        if {![dict exists $power $group]} {
+            fail "$power_dir/design.log has no $group row"
+        }
+    }
+    lassign [dict get $power Total] - - typical_full typical_idle
+    lassign [dict get $power Macro] - - macro_full macro_idle
+    if {![file isfile $signoff_report] || [file mtime $signoff_report] < [file mtime $db_file]} {
+        fail "$signoff_report is missing or older than $db_file"
+    }
+    package require json
+    set handle [open $signoff_report]
+    set report [json::json2dict [read $handle]]
+    close $handle
+    if {![dict exists $report figures power_mw]} {
+        fail "$signoff_report has no power_mw figure, so the sign-off power check did not run"
+    }
+    set average [dict get $report figures power_mw]
+    set rows [list \
+        [list "Sustained window of the workload" [format "%.1f mW, %.1f mW of it macros" $typical_full $macro_full] \
+            "idle power check"] \
+        [list "Whole workload, average" [format "%.1f mW" $average] "sign-off power check"] \
+        [list "Idle window" [format "%.1f mW, %.2f mW of it macros" $typical_idle $macro_idle] "idle power check"]]
+    set text [rst_table {{Power at TT, one instance} Value Source} $rows]
+    append text "\n\n" [paragraph [format "The macro figures are estimates. The four instances draw about %.0f mW\
+        at TT in the sustained window and about %.0f mW when idle." [expr {4 * $typical_full}] [expr {4 * $typical_idle}]]]
+    dict set generated_integration power $text
 }
 
 read_db $db_file
@@ -277,6 +461,37 @@ proc um {value} {
 puts "Database: [file normalize $db_file]\n"
 
 # Outline
+# Utilization of the final database: standard cells other than fill, taps
+# included, and the macros, over the core
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER" && ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set final_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {$note_file ne ""} {
+    set rows [list \
+        [list Die [format "%.3f x %.3f um (%.3f:1)" [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) / [$die dy]}]]] \
+        [list Core [format "%.3f x %.3f um at (%.3f, %.3f)" [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]]]] \
+        [list "Core area" "[group_digits $core_area 1] um2"] \
+        [list "Utilization, floorplan stage" "[dict get $outline utilization]% (synthesized cells with scan growth, and macros)"] \
+        [list "Utilization at the outline" [format "%.2f%%, target %s, %s (utilization check, with taps)" \
+            [dict get $check value] [dict get $check target] [expr {[dict get $check verdict] eq "PASS" ? "within it" : "**outside it**"}]]] \
+        [list "Utilization, final database" [format "%.1f%% (%s um2 of standard cells other than fill, and the macros)" \
+            $final_utilization [group_digits $cell_area 1]]]]
+    set text [paragraph [format "The floorplan stage read %s um2 of synthesized cells, %s um2 of scan growth\
+        (%s flops) and %s um2 of macros." [group_digits [dict get $outline cells] 1] \
+        [group_digits [dict get $outline scan] 1] [group_digits [dict get $outline flops]] [group_digits [dict get $outline macros] 1]]]
+    append text "\n\n" [rst_table {Item Value} $rows]
+    dict set generated outline $text
+}
 print_table {Item Value} [list \
     [list Die [format "%.3f x %.3f um (%.3f:1)" [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) / [$die dy]}]]] \
     [list Core [format "%.3f x %.3f um at (%.3f, %.3f)" [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]]]] \
@@ -438,6 +653,28 @@ foreach edge {west east north south} {
 }
 puts "Pins by edge, centre positions along the edge in um:\n"
 print_table {Edge Pins Layer Span Pitch Groups} $rows
+if {$note_file ne ""} {
+    set note_rows {}
+    foreach row $rows {
+        lassign $row edge count layer span pitch groups
+        set ports {}
+        set others 0
+        foreach group [split $groups ", "] {
+            if {$group eq ""} {
+                continue
+            } elseif {$group in {ing ras axi apb scan}} {
+                lappend ports ``${group}_*``
+            } else {
+                set others 1
+            }
+        }
+        if {$others} {
+            lappend ports "clocks and resets"
+        }
+        lappend note_rows [list [string totitle $edge] $count $layer $span $pitch [join $ports ", "]]
+    }
+    dict set generated pins [rst_table {Edge Pins Layer {Span (um)} {Pitch (um)} Ports} $note_rows]
+}
 
 # Power grid
 # Straps by layer: width, pitch between straps of one net, and count per net
@@ -484,6 +721,7 @@ foreach layer [lsort -dictionary [dict keys $straps]] {
 }
 puts "Power grid, straps by layer (um). First is the centre of the first VDD and VSS strap.\n"
 print_table {Layer Direction Width Pitch First VDD VSS} $rows
+set grid_rows $rows
 
 # Bump sites
 # The shader engine's sites are 50 um apart for each rail, VDD at x, y = 25 +
@@ -538,6 +776,20 @@ foreach {net_name first} {VDD 25 VSS 50} {
 }
 puts "Bump sites over the die, against the M9 straps of their rail:\n"
 print_table {Rail Grid Sites {On a strap} {Farthest off a strap (um)}} $rows
+if {$note_file ne ""} {
+    set text [rst_table {Layer Direction {Width (um)} {Pitch (um)} {First, VDD / VSS} {VDD straps} {VSS straps}} $grid_rows]
+    set sites {}
+    set all 1
+    foreach row $rows {
+        lassign $row net_name grid count covered farthest
+        lappend sites "$covered of the $count $net_name sites"
+        if {$covered != $count} {
+            set all 0
+        }
+    }
+    append text "\n\n" [paragraph "[join $sites { and }] lie on an M9 strap of their rail[expr {$all ? "" : ", **not all of them**"}]."]
+    dict set generated grid $text
+}
 
 # Clock tree
 # Walk each clock from its port through buffers, inverters and clock gates,
@@ -560,6 +812,8 @@ proc origin_of {name} {
         delaybuf_*     {tree builder, latency balance}
         clk_port_*     {port-register branch roots and trims}
         clk_slew*      {far-sink groups}
+        clk_leaf_trim* {leaf trim delay stages}
+        port_clock_delay_* {global-route port trim delays}
         sram_clk_tap*  {SRAM clock taps}
         wire*          {design repair on a clock wire}
     } {
@@ -620,6 +874,7 @@ foreach clock {clk pclk} {
 }
 puts "Clock trees, from the port:\n"
 print_table {Clock Registers Macros Gates Buffers Inverters {Dummy loads} {Buffer levels}} $rows
+set tree_rows [lmap row $rows {lmap cell $row {expr {[string is integer -strict $cell] ? [group_digits $cell] : $cell}}}]
 
 set rows {}
 dict for {key count} $origins {
@@ -628,6 +883,7 @@ dict for {key count} $origins {
 set rows [lsort -index 0 [lsort -integer -decreasing -index 2 $rows]]
 puts "Clock buffers and inverters by origin, dummy loads aside:\n"
 print_table {Clock Origin Cells} $rows
+set origin_rows [lmap row $rows {lreplace $row 2 2 [group_digits [lindex $row 2]]}]
 
 # Port-register branches: registers below each branch root, through buffers only
 set rows {}
@@ -662,18 +918,26 @@ foreach entry $branch_rows {
 }
 puts "Port-register branches of clk:\n"
 print_table {Root Cell Location Buffers Registers} $rows
+if {$note_file ne ""} {
+    set text [rst_table {Clock Registers Macros Gates Buffers Inverters {Dummy loads} {Buffer levels}} $tree_rows]
+    append text "\n\nBuffers and inverters of each tree by origin, dummy loads aside:\n\n"
+    append text [rst_table {Clock Origin Cells} $origin_rows]
+    append text "\n\n" [paragraph "Port-register branches of ``clk``, with the buffers and registers below each root:"] "\n\n"
+    append text [rst_table {Root Cell Location Buffers Registers} $rows]
+    dict set generated tree $text
+}
 
-# Generated text into the note, through a copy so that a failed write leaves
-# the note as it was
+# Generated text into the notes
 if {$note_file ne ""} {
     foreach name $note_blocks {
-        set begin [lsearch -exact $note_lines ".. generated $name: printed by make floorplan-note"]
-        set end [lsearch -exact $note_lines ".. generated $name end"]
-        set note_lines [lreplace $note_lines [expr {$begin + 1}] [expr {$end - 1}] "" {*}[split [dict get $generated $name] "\n"] ""]
+        if {![dict exists $generated $name]} {
+            fail "nothing was printed for the '$name' block of $note_file"
+        }
     }
-    set handle [open $note_file.new w]
-    puts $handle [join $note_lines "\n"]
-    close $handle
-    file rename -force $note_file.new $note_file
-    puts "Wrote the bank placement, clock arrival, drain latency and idle power of the $::env(FLOORPLAN_RUN) into $note_file"
+    write_note $note_file $note_lines $note_blocks $generated
+    puts "Wrote the figures of the $run_name into $note_file"
+    if {$integration_file ne ""} {
+        write_note $integration_file $integration_lines $integration_blocks $generated_integration
+        puts "Wrote the scan and power figures of the $run_name into $integration_file"
+    }
 }

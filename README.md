@@ -181,7 +181,7 @@ make check-views      # reads every view back, and damaged copies that must fail
 make own-checks       # gate structure, drain latency, four-state, random-start reset, scan shift, idle power, utilization, SLVT, SRAM pins, views
 make check-macro-pins # SRAM M4 pin shapes of the GDS step, on a bad case and two placed SRAMs
 make ingress-rate     # ingress rate with 2:1 data spread unevenly, at G = 4, 8 and 16
-make floorplan-note   # prints the floorplan note's figures from a release build
+make floorplan-note   # prints the figures of the floorplan and integration notes from a release build
 make model            # Murphi models of the spill ring (outside CI)
 make signoff          # the whole sign-off run
 bash .ci/run          # what CI runs
