@@ -417,5 +417,21 @@ Next word targets (``next_target``, 128)        +257.1 ps
 The worst runs from ``u_commit.rd_hit_q[9]`` to
 ``u_stage.bank[1].write_select[5]``.
 
-Not run on this layout when this record was last written: detailed
-routing, the ECO and final stages, the GDS and the sign-off run.
+Rebuild on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced on Dec 28, and its build folder started empty.
+``make grt`` on the branch ``release-1.2`` at commit 5f3f14b (8 threads)
+rebuilt the layout from synthesis: floorplan at 15:41 UTC, placement at
+15:55, the clock tree stage at 16:18 and the global-route stage at 17:18.
+The tree stage's report (setup -43.4 ps at SS, hold -19.0 ps at FF) and the
+global-route stage's report, line for line as quoted above from ``After
+grt`` to ``After incr1`` with the clock-pin slew of 174.0 ps at the same
+register, came out the same as in the first run of commit cf6f653.
+
+Detailed routing of this database started at 17:20 on 8 threads, with the
+route's allocator and 40 GB of swap. Its first pass reached 80% after
+33 min with 24,709 markers and 47.6 GB resident.
+
+Not run on this layout when this record was last written: the end of the
+detailed route, the ECO and final stages, the GDS and the sign-off run.

@@ -72,8 +72,11 @@ Since the release, and not yet laid out or signed off:
   data register reads 174.0 ps of clock-pin slew at SS. A fresh global
   route of the same database reads 30.8 ps and 21.4 ps for these two, and
   setup -59.0 ps, so the figures depend on how the clock and data wires are
-  laid (`runs/ingress_rate.rst`). Its detailed route, ECO, final stage, GDS
-  and sign-off run have not run. The drain read now reaches the staging
+  laid (`runs/ingress_rate.rst`). On Dec 28 the flow ran again from
+  synthesis on a new machine, whose build started empty, and every stage
+  up to the global route gave the same figures. Its detailed route started
+  at 17:20 UTC; the ECO, final stage, GDS and sign-off run wait on it, and
+  no routed database of this layout is recorded yet. The drain read now reaches the staging
   picks (design review, S1); on that fresh route its worst path into the
   bank write selects has 9.7 ps of slack at SS.
 * Sign-off's mutant check on the 8-word FIFO left one survivor: the pack
@@ -82,8 +85,13 @@ Since the release, and not yet laid out or signed off:
   backlog rounds that fill every lane's staging quota, and with them the
   check caught every mutant drawn (96.7% of all and 90.0% of control ones by
   the own bench alone; `doc/verification.rst`).
-* CI passed on a fresh clone of commit 5785757 in 2,024 s, niced beside a
-  flow run; the commits after it change records and the README only.
+* The floorplan note's layout tables (outline, pins, grid, clock tree,
+  clock arrival and slew, drain latency, idle power) and the integration
+  notes' scan and power tables are all printed by `make floorplan-note`
+  from the build of a release run. Until the release 1.2 run they hold the
+  figures of the runs that they name.
+* CI passed on a fresh clone of commit b29ea14 in 1,241 s, with an empty
+  HOME, beside the flow's global-route stage.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
