@@ -430,8 +430,34 @@ grt`` to ``After incr1`` with the clock-pin slew of 174.0 ps at the same
 register, came out the same as in the first run of commit cf6f653.
 
 Detailed routing of this database started at 17:20 on 8 threads, with the
-route's allocator and 40 GB of swap. Its first pass reached 80% after
-33 min with 24,709 markers and 47.6 GB resident.
+route's allocator and 40 GB of swap, and ended at 20:50 with no marker
+left and no antenna violation, after 3 h 31 min of wall time at a peak of
+49.0 GB resident (``logs/5_2_route.time``). Markers after each pass:
 
-Not run on this layout when this record was last written: the end of the
-detailed route, the ECO and final stages, the GDS and the sign-off run.
+==== ======== ==== ======== ==== ========
+Pass Markers  Pass Markers  Pass Markers
+==== ======== ==== ======== ==== ========
+0    45,525   3    75       6    0
+1    5,707    4    16
+2    3,807    5    16
+==== ======== ==== ======== ==== ========
+
+The ECO stage (threshold-voltage swaps only) then read, on the routed
+wires, from ``reports/eco.rpt``:
+
+::
+
+                               before      after
+    setup WNS slow (ps)         -21.2      -17.9
+    hold WNS fast (ps)           -7.8       -7.8
+    Cells swapped: 7 (setup passes 5 kept, 0 undone; hold passes 2 kept, 0 undone)
+    SLVT cells: 978 of 135378 (0.72%, limit 4.0%)
+
+The one setup endpoint left is the first stage of the core reset
+synchronizer (``u_rst_sync.stage1``), under the reset input's bound of one
+core period from the pin: ``rst_n`` reaches it through one BUFx12f and
+70.4 ps of wire. Hold misses on 4 endpoints at FF, -25.6 ps in all.
+
+Not run on this layout when this record was last written: the final
+stage, the GDS and the sign-off run, which followed the ECO in the same
+``make -k signoff``.

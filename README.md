@@ -74,9 +74,11 @@ Since the release, and not yet laid out or signed off:
   setup -59.0 ps, so the figures depend on how the clock and data wires are
   laid (`runs/ingress_rate.rst`). On Dec 28 the flow ran again from
   synthesis on a new machine, whose build started empty, and every stage
-  up to the global route gave the same figures. Its detailed route started
-  at 17:20 UTC; the ECO, final stage, GDS and sign-off run wait on it, and
-  no routed database of this layout is recorded yet. The drain read now reaches the staging
+  up to the global route gave the same figures. Its detailed route ended
+  with no marker in 3 h 31 min, and the ECO stage reads setup -17.9 ps at
+  SS on one endpoint (the core reset synchronizer's first stage) and hold
+  -7.8 ps at FF on routed wires. The final stage, GDS and sign-off run of
+  this layout had not ended when this was written. The drain read now reaches the staging
   picks (design review, S1); on that fresh route its worst path into the
   bank write selects has 9.7 ps of slack at SS.
 * Sign-off's mutant check on the 8-word FIFO left one survivor: the pack
