@@ -453,10 +453,12 @@ wires, from ``reports/eco.rpt``:
     Cells swapped: 7 (setup passes 5 kept, 0 undone; hold passes 2 kept, 0 undone)
     SLVT cells: 978 of 135378 (0.72%, limit 4.0%)
 
-The one setup endpoint left is the first stage of the core reset
-synchronizer (``u_rst_sync.stage1``), under the reset input's bound of one
-core period from the pin: ``rst_n`` reaches it through one BUFx12f and
-70.4 ps of wire. Hold misses on 4 endpoints at FF, -25.6 ps in all.
+Setup misses on one endpoint at SS (TNS equals WNS), the output
+``axi_wdata[233]``: from the W port's read select ``u_axi.w_read_select[3]``
+through two buffers, the output mux (NAND2x2, OA21x2) and the port buffer,
+against the AXI edge's budget of 550 ps. Hold misses at FF by -25.6 ps in
+all; the worst paths that the report prints run from a staging bank's data
+registers to its SRAM's ``wd_in`` pins.
 
 Not run on this layout when this record was last written: the final
 stage, the GDS and the sign-off run, which followed the ECO in the same

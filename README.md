@@ -76,8 +76,8 @@ Since the release, and not yet laid out or signed off:
   synthesis on a new machine, whose build started empty, and every stage
   up to the global route gave the same figures. Its detailed route ended
   with no marker in 3 h 31 min, and the ECO stage reads setup -17.9 ps at
-  SS on one endpoint (the core reset synchronizer's first stage) and hold
-  -7.8 ps at FF on routed wires. The final stage, GDS and sign-off run of
+  SS on one endpoint (the output `axi_wdata[233]`) and hold -7.8 ps at FF
+  on routed wires. The final stage, GDS and sign-off run of
   this layout had not ended when this was written. The drain read now reaches the staging
   picks (design review, S1); on that fresh route its worst path into the
   bank write selects has 9.7 ps of slack at SS.
