@@ -138,18 +138,24 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
-# The project's own checks of what the sign-off command does not measure
+# The project's own checks of what the sign-off command does not measure.
+# Every check runs even when one before it fails, and the target fails at
+# the end, naming each check that failed.
 own-checks: $(BUILD)/6_final.gds check-gates
-	bash tests/drain_latency/run.sh
-	bash scripts/fourstate/run.sh
-	bash scripts/gate_reset/run.sh
-	bash scripts/scan_shift/run.sh
-	bash scripts/idle_power/run.sh
-	$(OPENROAD) scripts/check_utilization.tcl
-	! tclsh scripts/check_slvt.tcl tests/cases/slvt/over_limit.v
-	tclsh scripts/check_slvt.tcl $(BUILD)/6_final.v
-	$(MAKE) check-macro-pins
-	$(PYTHON_EXE) scripts/check_macro_pins.py $(BUILD)/6_final.gds
+	failed=(); \
+	check() { local name=$$1; shift; echo "== own check: $$name"; "$$@" || failed+=("$$name"); }; \
+	check drain bash tests/drain_latency/run.sh; \
+	check fourstate bash scripts/fourstate/run.sh; \
+	check gate_reset bash scripts/gate_reset/run.sh; \
+	check scan_shift bash scripts/scan_shift/run.sh; \
+	check idle_power bash scripts/idle_power/run.sh; \
+	check utilization $(OPENROAD) scripts/check_utilization.tcl; \
+	check slvt_bad_case bash -c '! tclsh scripts/check_slvt.tcl tests/cases/slvt/over_limit.v'; \
+	check slvt tclsh scripts/check_slvt.tcl $(BUILD)/6_final.v; \
+	check macro_pin_cases $(MAKE) check-macro-pins; \
+	check macro_pins $(PYTHON_EXE) scripts/check_macro_pins.py $(BUILD)/6_final.gds; \
+	if (( $${#failed[@]} )); then echo "own checks failed: $${failed[*]}"; exit 1; fi; \
+	echo "own checks: all passed"
 
 # SRAM pin shapes of the GDS step. The bad case, one pin drawn as the kit's
 # 24 nm square, must end with exit status 1 and not with a crash, and two
