@@ -10,10 +10,9 @@ towards the east. Ingress enters on the west edge, the rasterizer output
 leaves on the east edge, AXI runs on the north edge, and APB, scan, clocks and
 resets are on the south edge.
 
-The block is delivered as the layout of release 1.1 (run record "Release
-1.1"), which is not signed off. No figure in this note was printed from
-that layout. Its run record describes its floorplan as the same as that of
-release 1.0.
+The block is delivered as the layout of release 1.2 (run record "Release
+1.2"), which is not signed off. Every table between generated markers in
+this note was printed from that run's build.
 
 The outline, the bank placement, the pins, the grid, the clock tree, the
 clock arrival at the registers, the drain latency and the idle power are
@@ -36,31 +35,12 @@ database. The database tables alone can be printed from any database with::
 
 .. generated run: printed by make floorplan-note
 
-These figures have not been printed by ``make floorplan-note`` yet, because
-no database or log of a release run was on hand when the command was
-written. Until the next release run, the text between the generated markers
-is typed in from the runs below, and that run will print it again from its
-own build.
-
-============================ ==================================================
-Figures                      Run
-============================ ==================================================
-Outline, bank placement,     release 1.0 run (commit 9d594a3, run record
-pins, grid, clock tree       "Release 1.0"), printed from its final database
-                             by ``scripts/floorplan_tables.tcl``; the outline
-                             areas from its floorplan stage and its
-                             utilization check
-Clock arrival, reference     release run of the RTL freeze (commit c669460),
-registers                    from the hand-off views built on its final
-                             database (run record "Hand-off views of the
-                             release database")
-Clock arrival, mean, skew    the same run, from the final stage's clock report
-and port registers           on estimated wires (run record "Release run of
-                             the RTL freeze from a clean checkout")
-Drain latency                release 1.0 run, own checks
-Idle power                   release 1.0 run, idle power check run again on
-                             the same final database after its SAIF fix
-============================ ==================================================
+Every table between generated markers in this note was printed by ``make
+floorplan-note`` from the build of the release 1.2 run (commit 5f3f14b, run
+record "Release 1.2"): from its final database, the logs of its floorplan
+stage and of the utilization check, the final stage's clock report, the port
+reports of the hand-off views and the logs of the drain latency and idle
+power checks.
 
 .. generated run end
 
@@ -77,21 +57,19 @@ and hold repair come on top of the synthesized netlist.
 
 .. generated outline: printed by make floorplan-note
 
-In the release 1.0 run the floorplan stage read 15,755.8 um2 of synthesized
-cells, 1,619.2 um2 of scan growth (22,211 flops) and 14,747.0 um2 of macros.
+The floorplan stage read 17,173.3 um2 of synthesized cells, 1,776.8 um2 of
+scan growth (24,373 flops) and 14,747.0 um2 of macros.
 
-============================== =========================================
-Item                           Value
-============================== =========================================
-Die                            277.344 x 222.480 um (1.247:1)
-Core                           273.024 x 218.160 um at (2.160, 2.160)
-Core area                      59,562.9 um2
-Utilization, floorplan stage   53.9% (synthesized cells with scan growth,
-                               and macros)
-Utilization at the outline     54.46% (the utilization check, with taps)
-Utilization, final database    57.6% (the sign-off cell area,
-                               19,545.7 um2, and the macros)
-============================== =========================================
+============================ ==========================================================================
+Item                         Value
+============================ ==========================================================================
+Die                          277.344 x 222.480 um (1.247:1)
+Core                         273.024 x 218.160 um at (2.160, 2.160)
+Core area                    59,562.9 um2
+Utilization, floorplan stage 56.6% (synthesized cells with scan growth, and macros)
+Utilization at the outline   57.11%, target 54.0% +- 1.0, **outside it** (utilization check, with taps)
+Utilization, final database  61.2% (21,680.7 um2 of standard cells other than fill, and the macros)
+============================ ==========================================================================
 
 .. generated outline end
 
@@ -162,14 +140,14 @@ to the centre of the last, along the edge.
 
 .. generated pins: printed by make floorplan-note
 
-===== ==== ===== ================ ========== ==========================================
+===== ==== ===== ================ ========== ========================================
 Edge  Pins Layer Span (um)        Pitch (um) Ports
-===== ==== ===== ================ ========== ==========================================
+===== ==== ===== ================ ========== ========================================
 West  272  M4    7.164 to 215.292 0.768      ``ing_*``
 East  174  M4    3.276 to 219.180 1.248      ``ras_*``
 North 672  M5    9.852 to 267.516 0.384      ``axi_*``
 South 124  M5    5.820 to 271.500 2.160      ``apb_*``, ``scan_*``, clocks and resets
-===== ==== ===== ================ ========== ==========================================
+===== ==== ===== ================ ========== ========================================
 
 .. generated pins end
 
@@ -187,17 +165,17 @@ does not lie on an M9 strap of its rail.
 
 .. generated grid: printed by make floorplan-note
 
-===== ========== ========== ========== ================ =========== ===========
-Layer Direction  Width (um) Pitch (um) First, VDD / VSS VDD straps  VSS straps
-===== ========== ========== ========== ================ =========== ===========
-M1    horizontal 0.018      0.540      2.430 / 2.160    404         405
-M2    horizontal 0.018      0.540      2.430 / 2.160    404         405
-M5    vertical   0.120      5.400      2.652 / 2.460    51          51
-M6    horizontal 0.288      5.400      3.057 / 2.673    41          41
-M7    vertical   0.288      10.800     3.672 / 3.160    26          26
-M8    horizontal 1.800      10.000     9.160 / 4.160    22          22
-M9    vertical   1.800      10.000     15.000 / 10.000  27          27
-===== ========== ========== ========== ================ =========== ===========
+===== ========== ========== ========== ================ ========== ==========
+Layer Direction  Width (um) Pitch (um) First, VDD / VSS VDD straps VSS straps
+===== ========== ========== ========== ================ ========== ==========
+M1    horizontal 0.018      0.540      2.430 / 2.160    404        405
+M2    horizontal 0.018      0.540      2.430 / 2.160    404        405
+M5    vertical   0.120      5.400      2.652 / 2.460    51         51
+M6    horizontal 0.288      5.400      3.057 / 2.673    41         41
+M7    vertical   0.288      10.800     3.672 / 3.160    26         26
+M8    horizontal 1.800      10.000     9.160 / 4.160    22         22
+M9    vertical   1.800      10.000     15.000 / 10.000  27         27
+===== ========== ========== ========== ================ ========== ==========
 
 24 of the 24 VDD sites and 20 of the 20 VSS sites lie on an M9 strap of
 their rail.
@@ -230,29 +208,42 @@ not been built. Three parts are built by the project's own tree stage:
 
 .. generated tree: printed by make floorplan-note
 
-The tree of the release 1.0 run, which had one branch per edge:
+===== ========= ====== ===== ======= ========= =========== =============
+Clock Registers Macros Gates Buffers Inverters Dummy loads Buffer levels
+===== ========= ====== ===== ======= ========= =========== =============
+clk   24,277    22     329   3,445   0         295         15
+pclk  96        0      0     21      0         0           4
+===== ========= ====== ===== ======= ========= =========== =============
 
-====== ========= ====== ===== ======= =========== =============
-Clock  Registers Macros Gates Buffers Dummy loads Buffer levels
-====== ========= ====== ===== ======= =========== =============
-clk    22,113    22     203   3,131   184         17
-pclk   98        0      0     13      1           3
-====== ========= ====== ===== ======= =========== =============
+Buffers and inverters of each tree by origin, dummy loads aside:
 
-The ``clk`` buffers are 2,891 from the tree builder, 91 delay buffers it
-added to balance latency, 64 far-sink buffers, 22 SRAM taps, nine branch
-roots and trim buffers, two buffers that design repair put on clock wires,
-and 52 of no origin that the table script knows. The ``pclk`` tree has 11
-builder buffers and two far-sink buffers.
+===== ==================================== =====
+Clock Origin                               Cells
+===== ==================================== =====
+clk   tree builder                         3,083
+clk   far-sink groups                      166
+clk   tree builder, latency balance        97
+clk   leaf trim delay stages               61
+clk   SRAM clock taps                      22
+clk   port-register branch roots and trims 16
+pclk  tree builder                         11
+pclk  far-sink groups                      7
+pclk  leaf trim delay stages               3
+===== ==================================== =====
 
-============ ================ ========= =========
-Branch root  Location         Buffers   Registers
-============ ================ ========= =========
-north        (142.8, 209.2)   96        598
-west         (6.2, 110.7)     61        544
-east         (266.7, 118.0)   36        175
-south        (108.4, 220.1)   11        14
-============ ================ ========= =========
+Port-register branches of ``clk``, with the buffers and registers below each
+root:
+
+===================== =================== ============== ======= =========
+Root                  Cell                Location       Buffers Registers
+===================== =================== ============== ======= =========
+clk_port_east_root    BUFx16f_ASAP7_75t_L (267.9, 121.0) 38      174
+clk_port_west_1_root  BUFx16f_ASAP7_75t_L (8.2, 61.3)    47      272
+clk_port_north_2_root BUFx16f_ASAP7_75t_L (198.6, 207.4) 68      432
+clk_port_north_1_root BUFx16f_ASAP7_75t_L (67.1, 209.8)  60      432
+clk_port_south_root   BUFx16f_ASAP7_75t_L (101.7, 219.2) 11      8
+clk_port_west_2_root  BUFx16f_ASAP7_75t_L (2.9, 159.8)   17      275
+===================== =================== ============== ======= =========
 
 .. generated tree end
 
@@ -275,26 +266,27 @@ clock report.
 ======= ============ ============
 Corner  ``clk``      ``pclk``
 ======= ============ ============
-slow    527.9, 554.6 110.8, 116.2
-typical 409.0, 425.5 94.1, 98.6
-fast    338.6, 354.2 75.4, 79.4
+slow    409.4, 429.1 129.0, 133.7
+typical 318.4, 332.8 103.5, 107.4
+fast    265.7, 277.4 88.4, 92.1
 ======= ============ ============
 
 ======== ====== ========= ========= =================================
 Clock    Corner Mean (ps) Skew (ps) Port registers from the mean (ps)
 ======== ====== ========= ========= =================================
-``clk``  slow   552.4     132.6     48.2
-``clk``  fast   351.8     89.4      38.4
-``pclk`` slow   132.6     57.8      43.6
-``pclk`` fast   90.1      41.4      29.4
+``clk``  slow   449.3     129.5     26.4
+``clk``  fast   283.5     100.7     31.1
+``pclk`` slow   156.2     18.3      11.4
+``pclk`` fast   99.3      11.8      6.6
 ======== ====== ========= ========= =================================
 
-The bank clusters S0 to S15 differ by 37.8 ps in their mean arrival at the
+The bank clusters S0 to S15 differ by 64.3 ps in their mean arrival at the
 slow corner.
 
-In the sign-off run of the RTL freeze the largest register clock-pin slew
-was 79.8 ps at TT, and 23 of 21,621 register clock pins exceeded the
-sign-off limit of 60 ps.
+The largest register clock-pin slew in the same report, the worse of the
+slow and fast corners, is 133.3 ps at
+``u_stage.bank[11].u_bank.wdata[16]$_DFF_P_/CLK``. Sign-off judges the
+clock-pin slew at TT against its own limit (sign-off report, clocks check).
 
 .. generated clock end
 
@@ -353,16 +345,16 @@ limit applies at SS, and the ratio at TT is given beside it.
 ====== ============================ ================ =====================
 Corner Idle ratio (limit 15% at SS) Idle window (mW) Sustained window (mW)
 ====== ============================ ================ =====================
-SS     15.38%, **over the limit**   8.03             52.22
-TT     13.26%                       8.29             62.47
+SS     14.44%, within the limit     8.24             57.02
+TT     12.21%                       8.28             67.82
 ====== ============================ ================ =====================
 
-The clock network is 4.84 of the 8.03 mW of idle standard-cell power at SS.
-In the release 1.0 run the check first stopped on two SAIF entries whose net
-names carry the source file's path, which OpenSTA's SAIF reader cannot read,
-and it was run again on the same final database once it left such entries
-out. The macros are left out of the ratio, so it does not rest on their
-power estimates.
+The clock network is 5.23 of the 8.24 mW of idle standard-cell power at SS.
+
+The check left out 2 SAIF entries of the sustained window and 2 of the idle
+window, whose net names carry the source file's path, which OpenSTA's SAIF
+reader cannot read. The macros are left out of the ratio, so it does not
+rest on their power estimates.
 
 .. generated idle end
 

@@ -15,10 +15,12 @@ estimates. Each figure of a layout names its run.
 
 .. generated run: printed by make floorplan-note
 
-The scan and power tables below have not been printed by ``make
-floorplan-note`` yet. Until the next release run they are typed in from the
-release 1.0 run (commit 9d594a3, run record "Release 1.0"), which is not
-signed off, and that run will print them again from its own build.
+The scan and power tables between generated markers were printed by ``make
+floorplan-note`` from the build of the release 1.2 run (commit 5f3f14b, run
+record "Release 1.2"): from the logs of its scan shift and idle power checks
+and the report of its sign-off run. The clock arrival, the port-register
+spread, the bank placement, the drain latency and the idle ratio of the same
+run are in the Pontoise-ASP floorplan note.
 
 .. generated run end
 
@@ -131,16 +133,15 @@ block's M9 straps.
 
 .. generated power: printed by make floorplan-note
 
-================================ ============================== =====================================
+================================ ============================== ====================
 Power at TT, one instance        Value                          Source
-================================ ============================== =====================================
-Sustained window of the workload 123.2 mW, 60.7 mW of it macros idle power check
-Whole workload, average          90.0 mW                        sign-off power check
-Idle window                      11.1 mW, 2.84 mW of it macro   idle power check
-                                 leakage
-================================ ============================== =====================================
+================================ ============================== ====================
+Sustained window of the workload 128.9 mW, 61.0 mW of it macros idle power check
+Whole workload, average          91.7 mW                        sign-off power check
+Idle window                      11.1 mW, 2.84 mW of it macros  idle power check
+================================ ============================== ====================
 
-The macro figures are estimates. The four instances draw about 493 mW at TT
+The macro figures are estimates. The four instances draw about 515 mW at TT
 in the sustained window and about 44 mW when idle.
 
 .. generated power end
@@ -153,14 +154,13 @@ it. The block's own drop is measured from ideal sources at the bump sites:
 ====== ================= ======================= =================== ===================================
 Rail   Drop              Share of the 3% limit   Worst point (um)    Run
 ====== ================= ======================= =================== ===================================
-VDD    2.23%, 15.6 mV    74%                     (172.8, 176.9)      release 1.0 run
-VSS    2.24%, 15.7 mV    75%                     (238.4, 82.6)       release 1.0 run
+VDD    2.28%, 15.9 mV    76%                     (238.4, 106.7)      release 1.2 run, sign-off ir check
+VSS    2.58%, 18.0 mV    86%                     (247.8, 62.6)       release 1.2 run, sign-off ir check
 ====== ================= ======================= =================== ===================================
 
 With every bump site on an M9 strap of its rail (Pontoise-ASP floorplan
-note, section Power grid and bump sites), the block uses about three
-quarters of the limit on each rail and leaves the shader engine 0.77 points
-on VDD and 0.76 on VSS.
+note, section Power grid and bump sites), the block leaves the shader
+engine 0.72 points of the limit on VDD and 0.42 on VSS.
 
 Scan
 ----
@@ -170,12 +170,12 @@ Each instance has 16 full-scan chains, from ``scan_in[i]`` to
 
 .. generated scan: printed by make floorplan-note
 
-======== ======== ==============================
-Chains   Clock    Flops per chain
-======== ======== ==============================
-0 to 14  ``clk``  1,474 (1,475 on 2, 7, 12)
-15       ``pclk`` 98
-======== ======== ==============================
+======= ======== ======================================
+Chains  Clock    Flops per chain
+======= ======== ======================================
+0 to 14 ``clk``  1,618 (1,619 on 1, 3, 5, 7, 9, 11, 13)
+15      ``pclk`` 96
+======= ======== ======================================
 
 The scan shift check passed on the final netlist.
 

@@ -9,91 +9,46 @@ a meshlet by tag through four landing banks and four unpack lanes, and frees it
 when done. APB on its own clock configures the ring. The block targets ASAP7
 at 1.0 GHz, flat, with 22 SRAM macros.
 
-![Final layout](runs/release_1_1.png)
+![Final layout](runs/release_1_2.png)
 
-The picture is the final layout of release 1.1, described in
-`runs/release_1_1.rst`.
+The picture is the final layout of release 1.2, described in
+`runs/release_1_2.rst`.
 
 ## Status
 
-**Release 1.1 (tag `v1.1`) is not signed off.** Its release run, a
-`make -k signoff THREADS=8` in a clean clone beside a copy of the lock, ended
-in `SIGNOFF FAIL`: 24 checks passed, drc failed, and slack, clocks and
-electrical are open (`runs/release_1_1.rst`, `runs/signoff.csv`). The layout
-is built from the RTL and flow of commit e898b35, before the W port change.
+**Release 1.2 (tag `v1.2`) is not signed off.** Its release run, a
+`make -k signoff THREADS=8` of commit 5f3f14b on a machine whose build
+started empty, beside a copy of the lock, ended in `SIGNOFF FAIL`. Its only failing item is the drc pending row,
+which had nothing left under it and is removed; slack, clocks and
+electrical are open (`runs/release_1_2.rst`, `runs/signoff.csv`). It is the first layout of
+the W port entries, the staging store's write in every cycle, the 8-word
+lane FIFO and the SRAM pin shapes drawn at the M4 minimum.
 
-* Passed, newly against release 1.0: rtl, lvs and routing; the idle ratio
-  is 14.57% at SS against 15%.
-* Open: setup misses by 113.7 ps at SS (139 endpoints), mostly on the AXI
-  read-data inputs behind hold cells placed far from the pins and on
-  `axi_wready` into the 256 W data selects; hold misses by 7.6 ps at FF
-  (9 endpoints); the port registers reach 58.5 ps from the mean against
-  50 ps and the clock-pin slew is 92.0 ps at TT against 60 ps on 15 pins;
-  60 pins exceed the slew limit at SS and one its capacitance limit.
-* Failed: 18 M4.W.5 markers on the offset table's `rd_out[23]` to
-  `rd_out[31]` pins, on the windows that the deck drew. The GDS step
-  streamed the SRAM cells with the kit abstract's 24 nm square M4 pins,
-  and these outputs, which the RTL never reads, have no wire to widen them
-  (the length table's `rd_out[21]` to `rd_out[31]` are bare in the same
-  way outside the drawn windows).
+* Passed, newly against release 1.1: drc (the 18 M4.W.5 markers on bare
+  SRAM pins are gone, and the project's own pin check finds no SRAM pin
+  shape under the minimum anywhere on the die) and the port-register
+  spread of the clocks check. The idle ratio is 14.44% at SS against 15%.
+* Open: setup misses by 17.4 ps at SS on one output (`axi_wdata[233]`,
+  from the W port's read select), hold by 7.85 ps at FF on 10 staging bank
+  data registers into their SRAM's write data; the clock-pin slew is
+  131 ps at TT against 60 ps on 19 pins (worst at a bank data register);
+  3 pins exceed the slew limit at SS, by up to 14.2 ps.
+* Failed, a listed miss: the utilization at the outline fixed at RTL
+  freeze is 57.11% against 54% plus or minus 1 point, since the 8-word
+  FIFO added 2,104 flops.
+* With 2:1 data spread unevenly over the components, the RTL of commit
+  2ec0520 measured 989.6 per 1000 at G = 4 (four components at 23.5 bits
+  a value), and the 4-word FIFO of commit 39df30f lost 2 or 3 cycles in
+  100,000 vectors on four seeds with three components at 27.5 bits a
+  value. The released RTL holds 1000 on every run of
+  `tests/ingress_rate/run.sh`, on seeds 1 to 80 of the three-wide case
+  (`runs/ingress_rate.rst`) and on the bench workload of this run. The
+  interface specification (Ingress) defines 2:1 over the lane data of the
+  meshlets as a whole and names what else can hold ingress back.
+* The floorplan note's layout tables and the integration notes' scan and
+  power tables are printed by `make floorplan-note` from this run's build.
 
-Since the release, and not yet laid out or signed off:
-
-* The W port takes beats into two entries that take turns as the port
-  register, so `axi_wready` reaches 7 flops instead of 260
-  (`runs/w_port_and_north_band.rst`).
-* A pack lane can write a word into the staging store in every cycle, and
-  a write that a drain read blocks is picked again at once. Its output FIFO
-  holds 8 words, which cover the waits when lanes queue at the same banks.
-  With 2:1 data spread unevenly over the components, the RTL of commit
-  2ec0520 measured 989.6 per 1000 at G = 4 (four components at 23.5 bits a
-  value), and the 4-word FIFO of commit 39df30f lost 2 or 3 cycles in
-  100,000 vectors on four seeds with three components at 27.5 bits a value.
-  The current RTL holds 1000 on every run of `tests/ingress_rate/run.sh`
-  and on seeds 1 to 80 of the three-wide case (`runs/ingress_rate.rst`).
-  The interface specification (Ingress) defines 2:1 over the lane data of
-  the meshlets as a whole and names what else can hold ingress back.
-* The FIFO added 2,104 flops: synthesis gives 127,742 cells and
-  31,620.7 um2, against 116,910 and 30,191.5 um2 before. At the outline
-  fixed at RTL freeze the utilization check now reads **57.11%** against
-  the starting 54% (plus or minus 1 point), so it fails.
-* The GDS step draws every SRAM M4 pin 48 nm long, so a pin without a wire
-  meets the M4 minimum; on the placed floorplan no short pin shape is left
-  (`scripts/check_macro_pins.py`).
-* The clock tree gives each long edge two port-register branches, and the
-  global-route trim moves late port registers to nearby leaves instead of
-  sizing leaf buffers up (`runs/ingress_rate.rst`).
-* The layout of the current RTL and flow is built on the branch
-  `release-1.2` up to its global-route stage (commit cf6f653). That stage
-  ends with setup +5.7 ps at SS and hold +10.0 ps at FF on global-route
-  wires, after a second round of repair that its incremental route made
-  necessary (the first round ended at -60.3 ps). The port registers reach
-  47.0 ps from the mean clock arrival against the 50 ps limit, and one bank
-  data register reads 174.0 ps of clock-pin slew at SS. A fresh global
-  route of the same database reads 30.8 ps and 21.4 ps for these two, and
-  setup -59.0 ps, so the figures depend on how the clock and data wires are
-  laid (`runs/ingress_rate.rst`). On Dec 28 the flow ran again from
-  synthesis on a new machine, whose build started empty, and every stage
-  up to the global route gave the same figures. Its detailed route ended
-  with no marker in 3 h 31 min, and the ECO stage reads setup -17.9 ps at
-  SS on one endpoint (the output `axi_wdata[233]`) and hold -7.8 ps at FF
-  on routed wires. The final stage, GDS and sign-off run of
-  this layout had not ended when this was written. The drain read now reaches the staging
-  picks (design review, S1); on that fresh route its worst path into the
-  bank write selects has 9.7 ps of slack at SS.
-* Sign-off's mutant check on the 8-word FIFO left one survivor: the pack
-  lane's `select_first` set instead of held while its funnel waits, which
-  only a wait inside a group shows. The bench's `largest` run now ends with
-  backlog rounds that fill every lane's staging quota, and with them the
-  check caught every mutant drawn (96.7% of all and 90.0% of control ones by
-  the own bench alone; `doc/verification.rst`).
-* The floorplan note's layout tables (outline, pins, grid, clock tree,
-  clock arrival and slew, drain latency, idle power) and the integration
-  notes' scan and power tables are all printed by `make floorplan-note`
-  from the build of a release run. Until the release 1.2 run they hold the
-  figures of the runs that they name.
-* CI passed on a fresh clone of commit b29ea14 in 1,241 s, with an empty
-  HOME, beside the flow's global-route stage.
+Since the release: the own checks run every check even when one fails.
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
@@ -110,22 +65,22 @@ outline.
 | Drain access, every bank | at most 5 cycles | 4 register stages on the final netlist, 4 cycles on every read in the RTL | release 1.1 run, `tests/drain_latency/run.sh` |
 | Cells | at most 144,000 | 105,060 by the sign-off count (buffers and ties aside); 117,510 synthesized | release 1.0 run |
 | Utilization at the outline | 54% | 54.48%; **57.11%** on the current RTL | release 1.1 run and this RTL's synthesis, `scripts/check_utilization.tcl` |
-| Setup, slow corner | no negative slack | **-113.7 ps**, 139 endpoints, -2.23 ns in all | release 1.1 run |
+| Setup, slow corner | no negative slack | **-17.4 ps**, 1 endpoint (`axi_wdata[233]`) | release 1.2 run |
 | Setup, typical and fast corners | no negative slack | pass | release 1.1 run |
-| Hold, every corner | no negative slack | **-7.6 ps at FF** (9 endpoints), func and shift alike | release 1.1 run |
+| Hold, every corner | no negative slack | **-7.85 ps at FF** (10 endpoints), func and shift alike | release 1.2 run |
 | Scan shift through every chain | all 16 | 16 of 16 on the final netlist | release 1.1 run, `scripts/scan_shift/run.sh` |
 | Reset from a random start | clean idle | pass from all ones and three seeds, synthesized and final netlist | release 1.1 run, `scripts/gate_reset/run.sh` |
-| Idle ratio at SS | at most 15% | 14.57% (12.53% at TT) | release 1.1 run, `scripts/idle_power/run.sh` |
-| SLVT share | at most 25% | 0.54% | release 1.1 run, `scripts/check_slvt.tcl` |
-| Power, func workload | | 90.0 mW at TT | release 1.0 run |
-| Static IR drop | 3% | VDD 16.5 mV, VSS 15.9 mV (2.4% and 2.3%) | release 1.1 run |
-| Clock-pin slew, typical | 60 ps | **92.0 ps**, 15 pins over | release 1.1 run |
-| Port registers from their mean | 50 ps | **58.5 ps** at SS, 75 of 1,356 over | release 1.1 run |
-| Slew at the slow corner | 320 ps | **60 pins over**, worst 611.4 ps; one pin over its capacitance limit | release 1.1 run |
-| DRC, LVS, routing | none | **18 M4.W.5 markers** at the offset table's pin edge; lvs and routing pass | release 1.1 run |
-| RTL against the final netlist | equal | pass (7 of 7 items) | release 1.1 run |
+| Idle ratio at SS | at most 15% | 14.44% | release 1.2 run, `scripts/idle_power/run.sh` |
+| SLVT share | at most 25% | 0.72% | release 1.2 run, `scripts/check_slvt.tcl` |
+| Power, func workload | | 91.7 mW at TT | release 1.2 run |
+| Static IR drop | 3% | VDD 15.9 mV, VSS 18.0 mV (2.28% and 2.58%) | release 1.2 run |
+| Clock-pin slew, typical | 60 ps | **131 ps**, 19 pins over | release 1.2 run |
+| Port registers from their mean | 50 ps | pass | release 1.2 run |
+| Slew at the slow corner | 320 ps | **3 pins over**, worst 334.2 ps; no capacitance violation | release 1.2 run |
+| DRC, LVS, routing | none | pass; no SRAM pin shape below the M4 minimum on the die | release 1.2 run |
+| RTL against the final netlist | equal | pass (7 of 7 items) | release 1.2 run |
 
-Rows marked release 1.1 are from that run (`runs/release_1_1.rst`). The
+Rows marked release 1.2 are from that run (`runs/release_1_2.rst`), rows marked release 1.1 from `runs/release_1_1.rst`. The
 rows marked release 1.0 give that run's figures; in the release 1.1 run
 the mutants and size checks passed, but their figures were not read here. The one surviving
 mutant lets the W FIFO pop during a quiesce. It changes only the data of
