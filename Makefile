@@ -10,7 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 THREADS := 8
 SIGNOFF_JOBS := 11
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 export FLOW_HOME
 export BUILD_DIR := $(abspath $(BUILD))
@@ -87,7 +87,7 @@ $(BUILD)/$(1).sig: $(BUILD)/$(2) FORCE
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sig
 	mkdir -p $(BUILD)/logs
-	$(6) $(OPENROAD) flow/$(3).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+	$(6) $$(OPENROAD) flow/$(3).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
 
 $(eval $(call stage,2_1_floorplan,1_synth.v,floorplan))

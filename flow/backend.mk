@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 $(eval $(call stage,4_1_cts,3_place.odb,cts,scripts/clock_report.tcl flow/scan_stitch.tcl flow/scan_restitch.tcl))
 $(eval $(call stage,4_cts,4_1_cts.odb,cts_repair,scripts/clock_report.tcl))
 # Global route, with repairs on its wires and an incremental route after them
-$(eval $(call stage,5_1_grt,4_cts.odb,grt,scripts/clock_report.tcl flow/port_clock_trim.tcl flow/grt_layers.tcl))
+$(eval $(call stage,5_1_grt,4_cts.odb,grt,scripts/clock_report.tcl flow/port_clock_trim.tcl flow/grt_layers.tcl flow/legalize_edits.tcl))
 
 # The router runs with tcmalloc preloaded (Debian's libtcmalloc-minimal4,
 # installed by make deps), which hands memory back between batches of route
@@ -17,10 +17,16 @@ $(eval $(call stage,5_1_grt,4_cts.odb,grt,scripts/clock_report.tcl flow/port_clo
 ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libtcmalloc_minimal.so.4
 ROUTE_ENV = $(if $(wildcard $(ROUTE_MALLOC)),,$(error $(ROUTE_MALLOC) is missing: run make deps)) \
     LD_PRELOAD=$(ROUTE_MALLOC) /usr/bin/time -v -o $(BUILD)/logs/$(1).time
-$(eval $(call stage,5_2_route,5_1_grt.odb,route,,$(ROUTE_MALLOC),$$(call ROUTE_ENV,5_2_route)))
+# The detailed router runs on 12 threads, the other stages on 8.
+ROUTE_THREADS := 12
+$(BUILD)/5_2_route.odb $(BUILD)/5_4_hold.odb: private THREADS = $(ROUTE_THREADS)
+$(eval $(call stage,5_2_route,5_1_grt.odb,route,flow/grt_layers.tcl flow/leaf_reroute.tcl  scripts/clock_report.tcl, $(ROUTE_MALLOC) threads $(ROUTE_THREADS),$$(call ROUTE_ENV,5_2_route)))
 # The ECO makes threshold-voltage swaps only, which keep every routed wire
 $(eval $(call stage,5_3_eco,5_2_route.odb,eco,scripts/clock_report.tcl flow/eco_extract.tcl))
-$(eval $(call stage,6_final,5_3_eco.odb,final,scripts/clock_report.tcl))
+# Hold repair with delay cells on the routed block: the new cells' nets are
+# routed on top of the kept wires
+$(eval $(call stage,5_4_hold,5_3_eco.odb,hold_eco,scripts/clock_report.tcl flow/eco_extract.tcl flow/legalize_edits.tcl flow/grt_layers.tcl, $(ROUTE_MALLOC) threads $(ROUTE_THREADS),$$(call ROUTE_ENV,5_4_hold)))
+$(eval $(call stage,6_final,5_4_hold.odb,final,scripts/clock_report.tcl))
 
 # The final stage also writes the DEF, netlist and SPEF
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
@@ -32,11 +38,12 @@ $(BUILD)/6_final_gds.sig: $(BUILD)/6_final.odb FORCE
 $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.sig
 	$(PYTHON_EXE) flow/gds.py $(BUILD) 2>&1 | tee $(BUILD)/logs/6_gds.log
 
-.PHONY: cts grt route eco final gds
+.PHONY: cts grt route eco hold final gds
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+hold: $(BUILD)/5_4_hold.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 

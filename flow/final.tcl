@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/scripts/clock_report.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco
+load_stage 5_4_hold
 
 set block [ord::get_db_block]
 

@@ -23,48 +23,7 @@ proc overflow_count {report} {
     return $count
 }
 
-# Legalization of edits only
-# Once the block is routed globally, a legalization that may move every cell
-# undoes the repairs made on the route's wires: on the spread placement the
-# one after setup and hold repair moved 41,138 um of cells in all (3% more
-# wire length), the incremental route then rerouted most nets, clocks among
-# them, and setup went from +1.7 to -176.7 ps and hold from +10.0 to
-# -22.4 ps. Cells that were there before an edit, with the same master, are
-# therefore locked while the edit is legalized, so that only new and resized
-# cells move, and are placed again afterwards.
-proc placement_snapshot {} {
-    set snapshot [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set snapshot [$inst getName] [[$inst getMaster] getName]
-    }
-    return $snapshot
-}
-
-proc legalize_edits {snapshot} {
-    set locked {}
-    set moved 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED"} {
-            continue
-        }
-        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        } else {
-            incr moved
-        }
-    }
-    puts "Legalizing $moved new or resized cells, [llength $locked] cells locked"
-    set status [catch {detailed_placement -max_displacement {1000 300}} message]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    if {$status} {
-        error $message
-    }
-    check_placement -verbose
-}
+source $flow_dir/legalize_edits.tcl
 
 # Port buffers
 # The scan restitch joins some scan ports straight to a chain end, and
@@ -153,6 +112,7 @@ proc stage_figures {} {
         [port_offset_worst [port_clock_offsets clk]] [sta::max_slew_violation_count]]
 }
 set figures [list [list grt [stage_figures]]]
+clock_slew_census grt 45.0
 
 # Port-register clock trim
 # The tree stage trims on estimated wires. On global-route wires the port
@@ -174,6 +134,7 @@ foreach round {1 2} {
     estimate_parasitics -placement
     estimate_parasitics -global_routing
     lappend figures [list trim$round [stage_figures]]
+    clock_slew_census trim$round 45.0
     puts [format "After trim round %d: setup %.1f ps (slow), hold %.1f ps (fast), port registers up to %.1f ps, %d slew violations" \
         $round {*}[lindex $figures end 1]]
 }
@@ -226,6 +187,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 lappend figures [list trim [stage_figures]]
+clock_slew_census trim 45.0
 
 # Design rules, setup and hold
 # The clock tree stage repairs on estimated wires, and on the release layout
@@ -240,8 +202,10 @@ set snapshot [placement_snapshot]
 repair_electrical 25
 repair_setup -setup_margin 10 -repair_tns 100 -max_passes 1 -skip_buffer_removal -verbose
 lappend figures [list setup [stage_figures]]
+clock_slew_census setup 45.0
 repair_hold 10
 lappend figures [list hold [stage_figures]]
+clock_slew_census hold 45.0
 legalize_edits $snapshot
 check_placement -verbose
 global_connect
@@ -255,6 +219,7 @@ global_route -end_incremental -critical_nets_percentage 0 -congestion_iterations
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 lappend figures [list incr [stage_figures]]
+clock_slew_census incr 45.0
 
 # Repair after the incremental route
 # The incremental route gives the repairs' cells new wires, and on the layout
@@ -280,6 +245,7 @@ for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -placement
     estimate_parasitics -global_routing
     lappend figures [list incr$round [stage_figures]]
+    clock_slew_census incr$round 45.0
 }
 
 set overflow [overflow_count $build_dir/reports/5_1_grt_congestion.rpt]

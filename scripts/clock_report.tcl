@@ -245,3 +245,73 @@ proc report_stage_timing {} {
     report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1
     report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -digits 1
 }
+
+# Register clock pins over a slew bound, with their nets: the count, the
+# worst pin, and for each net its driver, sinks, half-perimeter of its pins
+# and, once the block is routed globally, the span of its route guides, so
+# that a detoured clock net shows as a guide span well over its box.
+proc clock_slew_census {tag bound {detail 10}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set over {}
+    set worst 0.0
+    set worst_pin ""
+    set pins 0
+    foreach clock [get_clocks *] {
+        foreach pin [register_clock_pins $clock] {
+            incr pins
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+            if {$slew > $bound} {
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                set name [$net getName]
+                if {![dict exists $over $name] || [lindex [dict get $over $name] 1] < $slew} {
+                    set count [expr {[dict exists $over $name] ? [lindex [dict get $over $name] 0] + 1 : 1}]
+                    dict set over $name [list $count $slew $net]
+                } else {
+                    dict set over $name [lreplace [dict get $over $name] 0 0 [expr {[lindex [dict get $over $name] 0] + 1}]]
+                }
+            }
+        }
+    }
+    set total [tcl::mathop::+ 0 {*}[lmap {name entry} $over {lindex $entry 0}]]
+    puts [format "Clock-pin slew %s: %d of %d register clock pins over %.0f ps on %d nets, worst %.1f ps at %s" \
+        $tag $total $pins $bound [dict size $over] $worst $worst_pin]
+    set ranked [lsort -real -decreasing -index 1 [lmap {name entry} $over {list $name {*}$entry}]]
+    foreach entry [lrange $ranked 0 [expr {$detail - 1}]] {
+        lassign $entry name count slew net
+        set driver [$net getFirstOutput]
+        set driver_text [expr {$driver eq "NULL" ? "none" : "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"}]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set hpwl [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        set guide_text ""
+        set guides [$net getGuides]
+        if {[llength $guides]} {
+            set gx {}
+            set gy {}
+            set layers {}
+            foreach guide $guides {
+                set box [$guide getBox]
+                lappend gx [$box xMin] [$box xMax]
+                lappend gy [$box yMin] [$box yMax]
+                dict incr layers [[$guide getLayer] getName]
+            }
+            set span [expr {double([tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx]
+                + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]) / $dbu}]
+            set guide_text [format "  guides %d, span %.1f um, layers %s" [llength $guides] $span $layers]
+        }
+        puts [format "    %-48s %3d over, %6.1f ps, %3d pins, box %.1f um, driver %s%s" $name $count $slew \
+            [llength [$net getITerms]] $hpwl $driver_text $guide_text]
+    }
+    return [list $total $worst]
+}
