@@ -370,6 +370,16 @@ tree builder then keeps a copy of it near them. Where no point of the subtree
 is early enough, the SRAM takes the earliest one in reach, and hold repair
 covers the rest.
 
+The global router keeps the tree's layers (M4 to M7) only for nets that
+drive other clock cells. A leaf net routes like a signal on M2 to M7, with
+no priority, so in the crowded bank rows a leaf can wind around on M2 and
+M3: on the layout of release 1.2 the data-register leaf of bank 11 took
+71 um of route for a 29 um box and read 174 ps of slew at SS. The route
+stage therefore routes again, before the detailed route, every leaf whose
+register or SRAM clock pins read over 55 ps at SS on the global route, or
+whose guides are longer than 1.5 times its box plus 10 um
+(``runs/leaf_clocks_hold_stage.rst``).
+
 Core reset distribution
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -547,8 +557,14 @@ their arcs. After each pass, swaps on the worst paths are undone until
 neither worst slack lies below where the pass found it, and the stage stops
 with an error if any cell changed other than by its threshold voltage.
 An ECO that added buffers and routed the whole block again did not
-converge in useful time (``runs/eco_reroute.rst``), so every repair that
-adds or moves cells is made before the route. The tree stage repairs on
+converge in useful time (``runs/eco_reroute.rst``), so the repairs that add
+or move many cells are made before the route. After the ECO stage, the hold
+stage repairs what the extraction of the route still shows at FF, mostly on
+the SRAM inputs with their 50 ps of hold. It puts delay cells in front of
+the failing endpoints with a 4 ps margin, legalizes only them, and routes
+only their nets again, globally and in detail, on top of the kept wires,
+then extracts again, in up to two rounds (``runs/leaf_clocks_hold_stage.rst``).
+The tree stage repairs on
 estimated wires. The global-route stage then routes, trims the
 port-register clocks and repairs design rules, setup and hold on its own
 wires, inside an incremental route: only new and resized cells are

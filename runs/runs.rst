@@ -578,3 +578,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - 34,427 after the tree
      - ``ingress_rate.rst``
+   * - layout of 5f3f14b rebuilt with the leaf reroute and hold stage of commit da4dc5a
+     - 4
+     - global route done; detailed route running when recorded
+     - +5.7 at global route
+     - not read
+     - +10.0 at global route
+     - 0
+     - \-
+     - not read
+     - ``leaf_clocks_hold_stage.rst``

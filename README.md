@@ -49,6 +49,15 @@ lane FIFO and the SRAM pin shapes drawn at the M4 minimum.
   power tables are printed by `make floorplan-note` from this run's build.
 
 Since the release: the own checks run every check even when one fails.
+The clock-pin slew miss is traced to leaf clock nets that the global router
+routes like signals, on M2 and M3 and around crowded rows (bank 11's data
+leaf took 71 um of route for a 29 um box); the route stage now routes such
+leaves again before the detailed route. A hold stage after the ECO stage
+repairs hold on the routed block with delay cells and an incremental route
+of their nets. Where the release 1.2 hold misses came from is not yet
+traced. No layout with these changes has been finished: the last finished
+layout is that of release 1.2, commit 5f3f14b
+(`runs/leaf_clocks_hold_stage.rst`).
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
@@ -118,15 +127,16 @@ macros, and the `signoff` command, which is the project's sign-off. Only a
 SIGNOFF PASS from `signoff run signoff/pontoise_asp.toml` is signed off.
 `make model` also needs rumur from Debian, which `make deps` installs.
 
-The route stage runs the detailed router through its full schedule, with
-tcmalloc preloaded (`make deps` installs Debian's libtcmalloc-minimal4). On
+The route stage runs the detailed router through its full schedule on 12
+threads (the other stages use 8), with tcmalloc preloaded (`make deps` installs Debian's libtcmalloc-minimal4). On
 the release placement it reached zero markers in seven passes and 2 h 55 min
 on a shared machine, with a largest resident size of 44.2 GB and up to
 12 GB more in swap (`runs/route_convergence.rst`); on the setup-family RTL
 it took nine passes and 2 h 44 min, with 48.8 GB resident and up to 21 GB
 in swap (`runs/eco_setup_trim.rst`). A machine with 48 GB therefore needs a
 swap file of about 40 GB for the route stage. The ECO stage makes only
-threshold-voltage swaps and needs no router.
+threshold-voltage swaps and needs no router. The hold stage after it routes
+only the nets of the delay cells that it adds, keeping every other wire.
 The scripts under `scripts/` and
 `tests/` check what the sign-off command does not measure: drain latency,
 the ingress rate at the group sizes that the bench cannot set, scan shift,
@@ -140,7 +150,7 @@ make synth            # ORFS synthesis at the slow corner
 make check-gates      # one gate level, reset copies and free-clock synchronizers in the synthesized netlist
 make global-place     # floorplan, macros, pins, grid, taps, scan, global placement
 make place            # timing repair after global placement
-make gds              # clock tree, global and detailed route, threshold-voltage ECO, final stage, GDS
+make gds              # clock tree, global and detailed route, threshold-voltage ECO, hold stage, final stage, GDS
 make views            # hand-off views: GDS, abstract LEF, Liberty and SPEF by corner, netlist, SDC by mode
 make check-views      # reads every view back, and damaged copies that must fail
 make own-checks       # gate structure, drain latency, four-state, random-start reset, scan shift, idle power, utilization, SLVT, SRAM pins, views
