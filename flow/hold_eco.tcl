@@ -13,6 +13,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/scripts/clock_report.tcl
 source $flow_dir/legalize_edits.tcl
+source $flow_dir/path_slack.tcl
 set ::clock_tree_built 1
 load_stage 5_3_eco
 source $flow_dir/grt_layers.tcl
@@ -37,15 +38,7 @@ proc read_extraction {db spef} {
     }
 }
 
-# Worst slack from the worst reported path, and the failing endpoints
-proc wns {delay scene} {
-    set path_end [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
-    if {$path_end eq ""} {
-        return 1e9
-    }
-    return [get_property $path_end slack]
-}
-
+# Failing endpoints
 proc failing_ends {delay scene} {
     return [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
