@@ -100,8 +100,9 @@ lane pick are caught by the tests described in `doc/verification.rst`, two
 of them only by the extra bench, which does not count at a release.
 
 Every open item stands in `signoff/pending` with its figure or reason;
-there is no 'tool:' row. CI passed on a fresh clone of the tag `v1.0` in
-17 minutes (1,041 s), niced beside a flow run on the same machine. It places without the
+there is no 'tool:' row. CI passed on a fresh clone of commit d34b2fd (23 passed, 0 failed) in
+58 minutes (3,499 s), held to 4 of the 15 cores and niced beside a detailed
+route on 12 threads; on commit b29ea14 it took 1,241 s. It places without the
 timing-driven passes, which the release build keeps.
 
 ## Layout of the repository
