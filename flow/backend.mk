@@ -17,15 +17,12 @@ $(eval $(call stage,5_1_grt,4_cts.odb,grt,scripts/clock_report.tcl flow/port_clo
 ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libtcmalloc_minimal.so.4
 ROUTE_ENV = $(if $(wildcard $(ROUTE_MALLOC)),,$(error $(ROUTE_MALLOC) is missing: run make deps)) \
     LD_PRELOAD=$(ROUTE_MALLOC) /usr/bin/time -v -o $(BUILD)/logs/$(1).time
-# The detailed router runs on 12 threads, the other stages on 8.
-ROUTE_THREADS := 12
-$(BUILD)/5_2_route.odb $(BUILD)/5_4_hold.odb: private THREADS = $(ROUTE_THREADS)
-$(eval $(call stage,5_2_route,5_1_grt.odb,route,flow/grt_layers.tcl flow/leaf_reroute.tcl  scripts/clock_report.tcl, $(ROUTE_MALLOC) threads $(ROUTE_THREADS),$$(call ROUTE_ENV,5_2_route)))
+$(eval $(call stage,5_2_route,5_1_grt.odb,route,flow/grt_layers.tcl flow/leaf_reroute.tcl  scripts/clock_report.tcl,$(ROUTE_MALLOC),$$(call ROUTE_ENV,5_2_route)))
 # The ECO makes threshold-voltage swaps only, which keep every routed wire
 $(eval $(call stage,5_3_eco,5_2_route.odb,eco,scripts/clock_report.tcl flow/eco_extract.tcl flow/path_slack.tcl))
 # Hold repair with delay cells on the routed block: the new cells' nets are
 # routed on top of the kept wires
-$(eval $(call stage,5_4_hold,5_3_eco.odb,hold_eco,scripts/clock_report.tcl flow/eco_extract.tcl flow/legalize_edits.tcl flow/grt_layers.tcl flow/path_slack.tcl, $(ROUTE_MALLOC) threads $(ROUTE_THREADS),$$(call ROUTE_ENV,5_4_hold)))
+$(eval $(call stage,5_4_hold,5_3_eco.odb,hold_eco,scripts/clock_report.tcl flow/eco_extract.tcl flow/legalize_edits.tcl flow/grt_layers.tcl flow/path_slack.tcl,$(ROUTE_MALLOC),$$(call ROUTE_ENV,5_4_hold)))
 $(eval $(call stage,6_final,5_4_hold.odb,final,scripts/clock_report.tcl))
 
 # The final stage also writes the DEF, netlist and SPEF

@@ -108,9 +108,35 @@ Where the release 1.2 hold misses came from is not traced yet: the routed
 database of this layout is needed to compare the extraction with the
 global-route estimate path by path.
 
+Detailed route on 12 threads
+----------------------------
+
+The route stage of this run was started at about 17:20 UTC on 12 threads,
+with CI on 4 cores beside it for its first hour. From its log and ``free``:
+
+=========================== ===========================================
+Item                        Reading
+=========================== ===========================================
+leaf nets routed again      8 (the same nets and figures as the trial)
+pass 0                      45,613 markers after it, ended about 18:58
+                            (release 1.2 on 8 threads: 45,525)
+pass 1                      20% at 19:28
+memory                      46 GB resident and 20 GB in swap
+=========================== ===========================================
+
+Pass 0 took about 1 h 35 min, against 48 min on 8 threads in the route of
+``route_convergence.rst``, and pass 1 stood at 30% at 19:32. The 8-thread
+routes of earlier runs peaked at 44 to 49 GB, so the four extra threads
+most likely pushed the router into swap, where it ran slower than on 8.
+The flow goes back to 8 threads for every stage.
+
 Not run
 -------
 
-At the time of writing, the detailed route of this layout was running on 12
-threads, started at about 17:20 UTC. Its figures, the hold stage, the final
-database and the sign-off are not in this record.
+The detailed route of this layout was still in its second pass when this
+record was written and is not expected to finish in its run, so the routed
+figures,
+the trace of the hold misses on its extraction, the hold stage, the final
+database and the sign-off are not in this record. The hold stage has been
+run only on the ``gcd`` example. The last finished layout is that of
+release 1.2, commit 5f3f14b.

@@ -580,7 +580,7 @@ clock tree. A dash means that the stage was not reached.
      - ``ingress_rate.rst``
    * - layout of 5f3f14b rebuilt with the leaf reroute and hold stage of commit da4dc5a
      - 4
-     - global route done; detailed route running when recorded
+     - detailed route on 12 threads, in its second pass when recorded (not finished)
      - +5.7 at global route
      - not read
      - +10.0 at global route

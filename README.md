@@ -128,8 +128,8 @@ macros, and the `signoff` command, which is the project's sign-off. Only a
 SIGNOFF PASS from `signoff run signoff/pontoise_asp.toml` is signed off.
 `make model` also needs rumur from Debian, which `make deps` installs.
 
-The route stage runs the detailed router through its full schedule on 12
-threads (the other stages use 8), with tcmalloc preloaded (`make deps` installs Debian's libtcmalloc-minimal4). On
+The route stage runs the detailed router through its full schedule, with
+tcmalloc preloaded (`make deps` installs Debian's libtcmalloc-minimal4). On
 the release placement it reached zero markers in seven passes and 2 h 55 min
 on a shared machine, with a largest resident size of 44.2 GB and up to
 12 GB more in swap (`runs/route_convergence.rst`); on the setup-family RTL
