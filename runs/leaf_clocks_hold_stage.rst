@@ -104,6 +104,12 @@ wires, and the detailed route ended with 0 markers after 4 passes in 45 s.
 With a 60 ps margin the 39 new cells found no room in that 0.99-density
 placement (``DPL-0036``), which the full block does not share.
 
+On the block, the stage's procedures were run in a scratch session on the
+global-route database: the timing line, the list of changed nets after one
+cell was moved (1 cell, 4 nets), and the extraction step, which on that
+database without wires stopped as it should with "the extraction of
+5_1_grt.odb wrote no SPEF" (``RCX-0134``, no extraction data).
+
 Where the release 1.2 hold misses came from is not traced yet: the routed
 database of this layout is needed to compare the extraction with the
 global-route estimate path by path.
