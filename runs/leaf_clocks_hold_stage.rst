@@ -141,8 +141,7 @@ Not run
 
 The detailed route of this layout was still in its second pass when this
 record was written and is not expected to finish in its run, so the routed
-figures,
-the trace of the hold misses on its extraction, the hold stage, the final
+figures, the trace of the hold misses on its extraction, the hold stage, the final
 database and the sign-off are not in this record. The hold stage has been
-run only on the ``gcd`` example. The last finished layout is that of
+run whole only on the ``gcd`` example. The last finished layout is that of
 release 1.2, commit 5f3f14b.
