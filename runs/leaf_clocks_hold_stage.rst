@@ -145,3 +145,15 @@ figures, the trace of the hold misses on its extraction, the hold stage, the fin
 database and the sign-off are not in this record. The hold stage has been
 run whole only on the ``gcd`` example. The last finished layout is that of
 release 1.2, commit 5f3f14b.
+
+Known weaknesses
+----------------
+
+* The hold stage repairs the functional mode only. The SRAM input paths
+  are the same in shift mode, but a miss on a shift-only path is left to
+  the sign-off timing check.
+* ``make clock-report CLOCK_STAGE=5_4_hold`` takes the global-route
+  estimate instead of an extraction, because the report script names the
+  routed stages by prefix and does not yet list ``5_4``.
+* The guide span and box of a net are computed twice, in the clock report's
+  census and in the leaf reroute.
