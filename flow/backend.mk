@@ -8,15 +8,18 @@ $(eval $(call stage,4_cts,4_1_cts.odb,cts_repair,scripts/clock_report.tcl))
 # Global route, with repairs on its wires and an incremental route after them
 $(eval $(call stage,5_1_grt,4_cts.odb,grt,scripts/clock_report.tcl flow/port_clock_trim.tcl flow/grt_layers.tcl flow/legalize_edits.tcl))
 
-# The router runs with tcmalloc preloaded (Debian's libtcmalloc-minimal4,
-# installed by make deps), which hands memory back between batches of route
-# windows. On the release placement its first two passes peaked at 41.7 and
-# 43.2 GB, where glibc's allocator reached 43.3 GB in the first pass alone.
+# The router runs with tcmalloc preloaded where it is installed (Debian's
+# libtcmalloc-minimal4, from make deps), which hands memory back between
+# batches of route windows. On the release placement its first two passes
+# peaked at 41.7 and 43.2 GB, where glibc's allocator reached 43.3 GB in the
+# first pass alone. Without it the stages run with glibc's allocator, and
+# make prints a warning; the peak memory is then higher.
 # jemalloc is not used because OpenROAD crashes with it while it reads the
 # database's pin access points (signal 11 in odb::dbAccessPoint::getVias).
 ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libtcmalloc_minimal.so.4
-ROUTE_ENV = $(if $(wildcard $(ROUTE_MALLOC)),,$(error $(ROUTE_MALLOC) is missing: run make deps)) \
-    LD_PRELOAD=$(ROUTE_MALLOC) /usr/bin/time -v -o $(BUILD)/logs/$(1).time
+ROUTE_ENV = $(if $(wildcard $(ROUTE_MALLOC)),LD_PRELOAD=$(ROUTE_MALLOC),$(warning \
+    $(ROUTE_MALLOC) is missing (make deps installs it): $(1) runs with glibc's allocator, which needs more memory)) \
+    /usr/bin/time -v -o $(BUILD)/logs/$(1).time
 $(eval $(call stage,5_2_route,5_1_grt.odb,route,flow/grt_layers.tcl flow/leaf_reroute.tcl  scripts/clock_report.tcl,$(ROUTE_MALLOC),$$(call ROUTE_ENV,5_2_route)))
 # The ECO makes threshold-voltage swaps only, which keep every routed wire
 $(eval $(call stage,5_3_eco,5_2_route.odb,eco,scripts/clock_report.tcl flow/eco_extract.tcl flow/path_slack.tcl))
