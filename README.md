@@ -129,12 +129,16 @@ SIGNOFF PASS from `signoff run signoff/pontoise_asp.toml` is signed off.
 `make model` also needs rumur from Debian, which `make deps` installs.
 
 The route stage runs the detailed router through its full schedule, with
-tcmalloc preloaded (`make deps` installs Debian's libtcmalloc-minimal4). On
-the release placement it reached zero markers in seven passes and 2 h 55 min
-on a shared machine, with a largest resident size of 44.2 GB and up to
-12 GB more in swap (`runs/route_convergence.rst`); on the setup-family RTL
-it took nine passes and 2 h 44 min, with 48.8 GB resident and up to 21 GB
-in swap (`runs/eco_setup_trim.rst`). A machine with 48 GB therefore needs a
+tcmalloc preloaded where it is installed (`make deps` installs Debian's
+libtcmalloc-minimal4, and needs root). Without it, make prints a warning
+and the route and hold stages run with glibc's allocator. On the placement
+of the RTL freeze, the route with glibc's allocator reached 43.3 GB in its
+first pass, and a second pass was killed near 49 GB; with tcmalloc it
+reached zero markers in seven passes and 2 h 55 min on a shared machine,
+with a largest resident size of 44.2 GB and up to 12 GB more in swap
+(`runs/route_convergence.rst`). On the setup-family RTL it took nine passes
+and 2 h 44 min, with 48.8 GB resident and up to 21 GB in swap
+(`runs/eco_setup_trim.rst`). A machine with 48 GB therefore needs a
 swap file of about 40 GB for the route stage. The ECO stage makes only
 threshold-voltage swaps and needs no router. The hold stage after it routes
 only the nets of the delay cells that it adds, keeping every other wire.
@@ -147,6 +151,7 @@ the SRAM pin shapes of the GDS step.
 ## Use
 
 ```
+make deps             # Debian packages: tcmalloc for the route and hold stages, rumur for make model (as root)
 make synth            # ORFS synthesis at the slow corner
 make check-gates      # one gate level, reset copies and free-clock synchronizers in the synthesized netlist
 make global-place     # floorplan, macros, pins, grid, taps, scan, global placement
