@@ -100,9 +100,9 @@ lane pick are caught by the tests described in `doc/verification.rst`, two
 of them only by the extra bench, which does not count at a release.
 
 Every open item stands in `signoff/pending` with its figure or reason;
-there is no 'tool:' row. CI passed on a fresh clone of commit d34b2fd (23 passed, 0 failed) in
-58 minutes (3,499 s), held to 4 of the 15 cores and niced beside a detailed
-route on 12 threads; on commit b29ea14 it took 1,241 s. It places without the
+there is no 'tool:' row. CI passed on a fresh clone of commit 7a55a16 (23 passed, 0 failed) in
+56 minutes (3,343 s), held to 4 of the 15 cores and niced beside the flow
+from synthesis to the clock tree on 8 threads; on commit b29ea14 it took 1,241 s. It places without the
 timing-driven passes, which the release build keeps.
 
 ## Layout of the repository
