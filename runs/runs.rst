@@ -588,3 +588,13 @@ clock tree. A dash means that the stage was not reached.
      - \-
      - not read
      - ``leaf_clocks_hold_stage.rst``
+   * - full flow of commit 74499c9 from a clean checkout, ``make -k signoff``
+     - 4
+     - detailed route, in its first pass when recorded (not finished)
+     - +5.7 at global route
+     - not read
+     - +10.0 at global route
+     - 0
+     - \-
+     - not read
+     - ``clean_checkout_74499c9.rst``

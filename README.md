@@ -57,7 +57,12 @@ repairs hold on the routed block with delay cells and an incremental route
 of their nets. Where the release 1.2 hold misses came from is not yet
 traced. No layout with these changes has been finished: the last finished
 layout is that of release 1.2, commit 5f3f14b
-(`runs/leaf_clocks_hold_stage.rst`).
+(`runs/leaf_clocks_hold_stage.rst`). The route and hold stages no longer stop
+where tcmalloc is not installed. A `make -k signoff` of commit 74499c9
+from a clean checkout with an empty build folder repeated the release 1.2
+figures up to the global route; its detailed route had not ended when this
+was written, and it has given no sign-off verdict
+(`runs/clean_checkout_74499c9.rst`).
 
 **RTL freeze: commit cbf41bd**, with the outline fixed there: a core of
 273.024 x 218.160 um (59,562.9 um2) in a die of 277.344 x 222.480 um
