@@ -52,9 +52,10 @@ rebuilt global route, and left the same 4 over 55 ps at SS, the worst at
 Detailed route
 --------------
 
-From ``logs/5_2_route.log`` when this record was written: the first pass
-reached 80% after 1 h 18 min with 25,010 markers, with the router at
-47.6 GB and up to 4 GB of the machine's memory in swap. The detailed route
-of the release 1.2 run took 3 h 31 min in all (``release_1_2.rst``). The run had
+From ``logs/5_2_route.log`` when this record was written (08:16): the
+first pass ended after 1 h 57 min with 45,613 markers (``DRT-0199``), with
+the router's peak at 47.8 GB (``DRT-0267``) and 20 GB of the machine's
+memory in swap; the second pass had begun. The detailed route of the
+release 1.2 run took 3 h 31 min in all (``release_1_2.rst``). The run had
 not reached the ECO, hold, final and GDS stages or the sign-off command,
 so it gives no sign-off verdict and no figure for those stages.

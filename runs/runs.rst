@@ -590,7 +590,7 @@ clock tree. A dash means that the stage was not reached.
      - ``leaf_clocks_hold_stage.rst``
    * - full flow of commit 74499c9 from a clean checkout, ``make -k signoff``
      - 4
-     - detailed route, in its first pass when recorded (not finished)
+     - detailed route, 45,613 markers after the first pass, in its second when recorded (not finished)
      - +5.7 at global route
      - not read
      - +10.0 at global route
